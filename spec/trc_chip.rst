@@ -46,8 +46,8 @@ Reset
 =====
 
 rst_n clears every register of the chip. It asserts asynchronously and is released synchronously in each
-clock domain by a two-flop synchronizer, so each domain leaves reset on the second rising edge of its clock
-after rst_n rises. There is one reset pin, and one reset clears all three domains together; a domain whose
+clock domain by a two-flop synchronizer, so each domain leaves reset on the second or third rising edge of
+its clock after rst_n rises. There is one reset pin, and one reset clears all three domains together; a domain whose
 clock is stopped stays in reset until its clock runs.
 
 - rst_n must stay low for at least 100 ns, which covers five rd_clk cycles and the slowest synchronizer.
@@ -104,11 +104,15 @@ these holds:
 
 - the op or count field is invalid;
 - a write packet has fewer or more data beats than ``count``, or a read packet has data beats;
-- a beat of the packet carries a lost mark, which means that the FIFO overflowed inside it.
+- the range runs past address 0xFF;
+- a lost mark arrives while a packet is open, which means that the FIFO overflowed inside it (one error
+  is counted, whether the marked beat is a configuration beat or a vector).
 
 A discarded packet writes nothing. The next start mark begins a new packet, so one bad packet never
 misframes the next. Register writes take effect in packet order, one register per core cycle, within 12
 core cycles of the packet's last beat leaving the FIFO. A read takes its register values at the same point.
+Vectors that enter the FIFO within 16 probe_clk cycles after a packet's last beat may reach F before or after
+the packet takes effect, so a host that needs an exact capture boundary after ARM or STOP leaves that gap.
 
 Registers
 =========
@@ -138,7 +142,9 @@ Address   Name               Type Reset      Contents
 0x13+4k   OCCURRENCES_k      RO   0          15:0 matches counted by comparator k
 ========= ================== ==== ========== ===================================================
 
-A write to WINDOW below 6 stores 6 and above 12 stores 12. Counters saturate at all ones. CLEAR zeroes
+A write to WINDOW below 6 stores 6 and above 12 stores 12. Counters saturate at all ones, except VECTOR_COUNT, which wraps, so
+TRIGGER_INDEX and the vector indices of the drain header are modulo 2^32 and STATUS.triggered alone says
+whether the trigger fired. CLEAR zeroes
 OVERFLOW_COUNT, PACKET_ERROR_COUNT and DROP_COUNT and the sticky STATUS bits; it does not touch a capture.
 When one CTRL write carries several commands, CLEAR acts first, then STOP, then ARM.
 
@@ -167,8 +173,9 @@ are served in every state.
    bank, VECTOR_COUNT, TRIGGER_INDEX, the occurrence counters, STATUS.triggered and STATUS.early_stop, and
    enters the capture state on the next cycle.
 2. In capture, vectors are coded into the ring, which overwrites its oldest segment when it is full.
-   Comparators count matches only for vectors with index at least PRE_COUNT.
-3. The trigger vector is the first vector with index at least PRE_COUNT for which an enabled comparator fires.
+   Comparators count matches only once PRE_COUNT vectors have been captured.
+3. The trigger vector is the first vector, after PRE_COUNT vectors have been captured, for which an enabled
+   comparator fires.
    It is captured, TRIGGER_INDEX takes its index and the state moves to post-trigger.
 4. Capture stops after POST_COUNT more vectors, or on STOP, or early. The early stop protects the trigger's
    segment: the segment in which the trigger vector's code lies and the three after it may be written, and
@@ -177,7 +184,7 @@ are served in every state.
 5. At a stop the state becomes flush. No further vector is captured; a vector already received but not yet
    captured is dropped and counted. Every captured vector is coded, the open trace word is padded with zeros
    and written, and the open signature window is written. Then the drain starts.
-6. The drain sends its frames and ends when the host has taken its last beat. The state then returns to
+6. The drain sends its frames and ends when its last beat has left the readout FIFO for the output register. The state then returns to
    idle, unless an arm is pending, in which case the arm acts at once.
 
 An ARM in flush or drain sets STATUS.arm_pending and acts when the drain ends, so a new capture never
@@ -188,15 +195,17 @@ Trigger comparators
 -------------------
 
 There are N_TRIG comparators (8 in this design; the parameter may be 4 to 12). Comparator k matches a vector
-v when ``(v & MASK_k) == (VALUE_k & MASK_k)``. In the capture state, a match on a vector with index at least
-PRE_COUNT increments OCCURRENCES_k (saturating at 0xFFFF). Comparator k fires on the match that brings
+v when ``(v & MASK_k) == (VALUE_k & MASK_k)``. In the capture state, once PRE_COUNT vectors have been
+captured, a match increments OCCURRENCES_k (saturating at 0xFFFF). Comparator k fires on the match that brings
 OCCURRENCES_k to ``max(TARGET_k, 1)``, if TRIGGER_ENABLE bit k is set. Occurrences stop counting once the
 trigger has fired.
 
 Dictionary and codes
 ====================
 
-The dictionary holds up to 2,048 recent distinct vectors in 512 sets of four ways. Its data lives in four
+The dictionary holds up to 2,048 distinct vectors in 512 sets of four ways. Within a set it keeps the most
+recently used four by pseudo-LRU; five recent vectors that share a set cannot all stay, and this is how we
+read the requirement's 2,048 most recent distinct vectors. Its data lives in four
 two-port 512 x 32 SRAMs, one per way. Each entry has a valid bit and a fresh bit, and each set has three
 PLRU bits, all in flip-flops.
 
@@ -208,6 +217,8 @@ Each captured vector is looked up in its set, and exactly one code is emitted fo
 - Miss: the victim way is the lowest invalid way, or the PLRU way when all four are valid. The vector is
   written into the victim. If the victim was valid and not fresh, the code is an eviction literal, which also
   carries the vector that was replaced; otherwise it is a literal.
+
+The hit token is the 11-bit index (set and way) behind a one-bit prefix.
 
 ============== ====== ===================================================
 Code           Bits   Fields, most significant first
@@ -236,8 +247,10 @@ and segment ``n`` occupies words ``512 (n mod 4)`` to ``512 (n mod 4) + 511``. A
 boundary:
 
 - The first code after the arm starts segment 0 at bit 0.
-- After each code, if fewer than 68 bits remain in the segment, the segment is closed. Its open word is
-  padded with zeros, and the next code starts the next segment at its bit 0.
+- After each code, if fewer than 68 bits remain in the segment, the segment is closed. Its open word, if it
+  holds any code bits, is padded with zeros and written in the same cycle. A word that holds no code bits is
+  not written, and the drain sends it with undefined contents. The next code, if any, starts the next segment
+  at its bit 0; a segment is opened only by its first code.
 - Opening a segment clears every fresh bit of the dictionary before the segment's first vector is looked
   up. The first code of a segment therefore never treats an entry written in an earlier segment as fresh.
 
@@ -250,7 +263,7 @@ Early stop
 Let the trigger's segment be ``s``. Segments ``s + 1`` to ``s + 3`` may be opened, and segment ``s + 4``,
 which would overwrite it, may not. In segment ``s + 3`` the capture stops early once fewer than 340 bits (five
 codes of 68) remain after a code. The vectors already captured at that point are at most four, and their
-codes fit in the segment without closing it.
+codes fit in segment ``s + 3``. They may close it, but no later segment is opened.
 
 Decoding
 ========
@@ -285,7 +298,7 @@ k     P_k          k     P_k
 ===== ============ ===== ============
 
 Each polynomial, with its x^32 term, is primitive. A window is ``2^WINDOW`` captured vectors, from 64 to 4,096.
-WINDOW is read at the arm and at the start of each window. At the end of a window the eight signatures are
+WINDOW is read at the arm and holds for the whole capture; a later write takes effect at the next arm. At the end of a window the eight signatures are
 written to the signature SRAM as four 64-bit words, ``{MISR 2j, MISR 2j+1}`` at address ``4 (n mod 128) + j``
 for window ``n``. The store keeps the last 128 windows. At the flush, a window that holds at least one vector
 is written the same way, and the drain header gives its length.
@@ -341,7 +354,7 @@ Beat  Drain header contents
 8-9   index of the first vector coded in the oldest retained segment
 10-11 windows written since the arm
 12    vectors in the last window
-13    WINDOW at the stop
+13    WINDOW of the capture
 14-15 DROP_COUNT
 ===== ===========================================================
 
