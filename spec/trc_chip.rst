@@ -1,6 +1,6 @@
-==========================
+===========================
 Suni-TRC chip specification
-==========================
+===========================
 
 Suni-TRC is a trace capture die for emulator boards, built in IHP SG13G2 with a pad ring. It takes one
 32-bit probe vector per probe_clk cycle from an FPGA group, compresses the vector stream against a
@@ -184,7 +184,8 @@ are served in every state.
 5. At a stop the state becomes flush. No further vector is captured; a vector already received but not yet
    captured is dropped and counted. Every captured vector is coded, the open trace word is padded with zeros
    and written, and the open signature window is written. Then the drain starts.
-6. The drain sends its frames and ends when its last beat has left the readout FIFO for the output register. The state then returns to
+6. The drain sends its frames and ends when the host has taken the end frame's tag beat, as seen in core_clk
+   through the readout FIFO's read pointer. The state then returns to
    idle, unless an arm is pending, in which case the arm acts at once.
 
 An ARM in flush or drain sets STATUS.arm_pending and acts when the drain ends, so a new capture never
@@ -253,6 +254,8 @@ boundary:
   at its bit 0; a segment is opened only by its first code.
 - Opening a segment clears every fresh bit of the dictionary before the segment's first vector is looked
   up. The first code of a segment therefore never treats an entry written in an earlier segment as fresh.
+  The clear also wins over the fresh bit that the closing code's own write sets, and it covers the state
+  that the pipeline forwards from one vector to the next, not only the state in flops.
 
 A code thus always starts where at least 68 bits remain, and a decoder reading a closed segment stops
 where fewer than 68 bits remain. The boundary is decided in the lookup pipeline from each code's length.
@@ -324,7 +327,10 @@ Register responses
 
 A read of ``count`` registers gives a frame of type 1 with ``1 + 2 count`` payload beats: one beat
 ``{4'b0, count, address}``, then each register's value. Responses wait in a buffer of 32 beats and enter
-the readout stream only between frames, in the order of their requests. A read whose frame does not fit the
+the readout stream only between frames, in the order of their requests. During a drain, a waiting response
+goes out at the next frame boundary, ahead of the next drain frame, and at least one drain frame follows each
+response frame. A trace frame lasts about 41 us at 50 MHz, so a second eight-register read sent during one
+frame can find the buffer full and be dropped. A read whose frame does not fit the
 free space of the buffer is dropped and sets STATUS.read_dropped. Neither a read nor a stalled host ever
 stalls the probe path.
 
@@ -345,7 +351,7 @@ The drain sends, in this order:
 ===== ===========================================================
 Beat  Drain header contents
 ===== ===========================================================
-0     status: STATUS bits 10:0 at the stop
+0     STATUS bits 10:0 in the first flush cycle (its state field reads 3)
 1-2   vectors captured
 3-4   trigger vector index, all ones if none
 5     number of retained segments, 1 to 4
@@ -355,7 +361,7 @@ Beat  Drain header contents
 10-11 windows written since the arm
 12    vectors in the last window
 13    WINDOW of the capture
-14-15 DROP_COUNT
+14-15 DROP_COUNT when the drain starts
 ===== ===========================================================
 
 Windows retained are the last ``min(128, windows written)``. A segment that holds no code yet (a stop right
@@ -391,20 +397,23 @@ of vector n-1, so L2 overrides the read data of a matching set and way from a tw
 newer write first. The state of a set written at the end of L2 is forwarded to the next vector's pre-read,
 and the fresh bits cleared by a segment opening are masked from that pre-read.
 
-========== ================================================================== ============
-Unit       Contents                                                           Clock
-========== ================================================================== ============
-trc_probe_rx input registers, packet marks, 32-entry FIFO, F, packet parser   probe, core
-trc_regs   registers, commands, response buffer                               core
-trc_trigger comparators, occurrence counters, capture sequencer               core
-trc_sigbank eight MISRs, window control, signature SRAM                       core
-trc_dict   T to TOK, four 2P SRAMs, state flops, segment boundary, early stop core
-trc_packer code packing, trace ring of four 1P SRAMs                          core
-trc_readout drain sequencer, frames, response merge, 16-entry readout FIFO    core, rd
-========== ================================================================== ============
+============ =================================================================== ===========
+Unit         Contents                                                            Clock
+============ =================================================================== ===========
+trc_probe_rx input registers, packet marks, 32-entry FIFO, F, packet parser      probe, core
+trc_regs     registers, commands, response buffer                                core
+trc_trigger  comparators, occurrence counters, capture sequencer                 core
+trc_sigbank  eight MISRs, window control, signature SRAM                         core
+trc_dict     T to TOK, four 2P SRAMs, state flops, segment boundary, early stop  core
+trc_packer   code packing, trace ring of four 1P SRAMs                           core
+trc_readout  drain sequencer, frames, response merge, 16-entry readout FIFO      core, rd
+============ =================================================================== ===========
 
 Clock crossings are the probe FIFO (Gray pointers through two-flop synchronizers, data qualified by the
 synchronized write pointer), the readout FIFO built the same way, and the reset synchronizers.
+
+The reference model and the two protocol models, what they check and what they decided, are described in
+:doc:`models`. The unit interfaces are listed in :doc:`units`.
 
 Scan and test
 =============
