@@ -41,7 +41,7 @@ Review of the plan
    * - DR-5
      - medium
      - One lost configuration beat misframed every later packet.
-     - Start and end marks in probe_clk, an eight-word packet buffer, apply only a complete and correct packet.
+     - Start and end marks in probe_clk, a 32-word packet queue, apply only a complete and correct packet.
      - bench ``test=packets``
    * - DR-6
      - medium
@@ -113,7 +113,7 @@ Second review of the plan
    * - SR-5
      - medium
      - A packet of the wrong length could not be discarded without a buffer.
-     - End marks in probe_clk and an eight-word buffer; the packet is applied only when its last beat agrees with its header.
+     - End marks in probe_clk and a 32-word queue; the packet is applied only when its last beat agrees with its header.
      - bench ``test=packets``; ``model-test``
 
 Review of the specification

@@ -98,8 +98,9 @@ Header bits Field   Meaning
 
 A write packet has exactly ``count`` data beats and writes registers ``address`` to ``address + count - 1``
 in order. A read packet is the header alone and reads the same range. The whole packet is collected in a
-buffer of eight words and is applied only when its last beat has arrived and its length agrees with its
-header. A packet is discarded, and PACKET_ERROR_COUNT incremented and STATUS.packet_error set, when any of
+queue of 32 words and is applied only when its last beat has arrived and its length agrees with its header.
+The queue holds every packet that legal traffic can leave waiting, and a packet that would overfill it is
+discarded as an error. A packet is discarded, and PACKET_ERROR_COUNT incremented and STATUS.packet_error set, when any of
 these holds:
 
 - the op or count field is invalid;
@@ -109,8 +110,9 @@ these holds:
   is counted, whether the marked beat is a configuration beat or a vector).
 
 A discarded packet writes nothing. The next start mark begins a new packet, so one bad packet never
-misframes the next. Register writes take effect in packet order, one register per core cycle, within 12
-core cycles of the packet's last beat leaving the FIFO. A read takes its register values at the same point.
+misframes the next. Register writes take effect in packet order, one register per core cycle. A packet that finds no
+earlier packet waiting takes effect within 12 core cycles of its last beat leaving the FIFO. A read takes its
+register values at the same point, register k of the range on the k+1st cycle.
 Vectors that enter the FIFO within 16 probe_clk cycles after a packet's last beat may reach F before or after
 the packet takes effect, so a host that needs an exact capture boundary after ARM or STOP leaves that gap.
 

@@ -1,0 +1,90 @@
+// Valid, fresh and PLRU flops of the 512 dictionary sets.
+module trc_dict_state (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+
+  // Update from L2
+  input  logic        arm_clear,
+  input  logic        fresh_clear,
+  input  logic        write_enable,
+  input  logic [8:0]  write_set,
+  input  logic [10:0] write_state,
+
+  // Pre-read at L1
+  input  logic [6:0]  group_index,
+  input  logic [1:0]  member,
+  output logic [10:0] read_state,
+  output logic [15:0] group_valid
+);
+
+  // A set's state is {plru[2:0], fresh[3:0], valid[3:0]}.
+  logic [511:0][10:0] set_state;
+  logic [6:0]         kept_in;
+  logic [3:0]         fresh_in;
+  logic [3:0][10:0]   group_state;
+
+  // BROADCAST UPDATE
+  // Every set that is clocked during a clear takes the cleared value, so the update needs no per-set logic.
+  assign kept_in = arm_clear ? 7'd0 : {write_state[10:8], write_state[3:0]};
+  assign fresh_in = (arm_clear | fresh_clear) ? 4'd0 : write_state[7:4];
+
+  // SETS
+  // Each set has two clock gates. A segment opening clocks only the fresh bits of every set, so the
+  // valid and PLRU bits need no hold multiplexer.
+  for (genvar s = 0; s < 512; s++) begin : g_set
+    logic        select;
+    logic        kept_enable;
+    logic        fresh_enable;
+    logic        kept_clk;
+    logic        fresh_clk;
+    logic [6:0]  kept;
+    logic [3:0]  fresh;
+
+    assign select = write_enable & (write_set == 9'(s));
+    assign kept_enable = select | arm_clear;
+    assign fresh_enable = kept_enable | fresh_clear;
+
+    trc_clock_gate u_kept_gate (
+      .clk         (core_clk),
+      .enable      (kept_enable),
+      .test_enable (scan_en),
+      .gated_clk   (kept_clk)
+    );
+
+    trc_clock_gate u_fresh_gate (
+      .clk         (core_clk),
+      .enable      (fresh_enable),
+      .test_enable (scan_en),
+      .gated_clk   (fresh_clk)
+    );
+
+    always_ff @(posedge kept_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        kept <= '0;
+      end else begin
+        kept <= kept_in;
+      end
+    end
+
+    always_ff @(posedge fresh_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        fresh <= '0;
+      end else begin
+        fresh <= fresh_in;
+      end
+    end
+
+    assign set_state[s] = {kept[6:4], fresh, kept[3:0]};
+  end
+
+  // READ
+  // The group of four sets is selected first, so the drain's valid read shares the wide mux.
+  for (genvar j = 0; j < 4; j++) begin : g_member
+    assign group_state[j] = set_state[{group_index, 2'(j)}];
+    assign group_valid[4*j +: 4] = group_state[j][3:0];
+  end
+
+  assign read_state = group_state[member];
+
+endmodule
