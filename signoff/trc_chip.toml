@@ -4,8 +4,7 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/place.odb"          # the placed database until the routed one exists
 
 [[mode]]
 name = "func"
@@ -38,3 +37,16 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# The board's 10 pF lies above the output pads' own capacitance and slew limits (2.1 pF, 1.2 ns), though
+# within their delay tables.
+[[timing.macro_pin]]
+name = ["u_pad_rd_valid/pad", "u_pad_rd_data_*/pad"]
+reason = "the 10 pF board load of the readout outputs is within the pad's delay tables, not its pin limits"
+
+# Scan enables and scan inputs of the flops are wired after placement.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "flops become scan flops at the floorplan and are stitched into chains after placement"

@@ -1,0 +1,13 @@
+# CONTINUOUS INTEGRATION
+# The placed database that the early sign-off and the floorplan check read.
+CI_PLACED := build/flow/place.odb
+
+.PHONY: ci ci-signoff early
+
+ci: model-test ci-signoff place place-check early
+
+ci-signoff:
+	signoff run signoff/trc_chip.toml --only lock,design,bench --out build/signoff/ci
+
+early: $(CI_PLACED)
+	signoff run signoff/trc_chip.toml --early $(CI_PLACED) --out build/signoff/early

@@ -1,0 +1,57 @@
+# PHYSICAL FLOW
+FLOW_BUILD := build/flow
+FLOW_THREADS ?= 8
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/trc_chip/base
+FLOW_SETTINGS := flow/settings.tcl flow/load.tcl constraints/trc_chip.sdc
+OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
+	NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(FLOW_RTL))"
+
+.PHONY: synth floorplan place place-check
+
+synth: $(FLOW_BUILD)/synth.v
+
+floorplan: $(FLOW_BUILD)/grid.odb
+
+place: $(FLOW_BUILD)/place.odb
+
+place-check: $(FLOW_BUILD)/place.odb
+	$(OPENROAD_RUN) flow/check_floorplan.tcl
+
+$(FLOW_BUILD)/logs:
+	mkdir -p $@
+
+# SYNTHESIS
+$(FLOW_BUILD)/synth.v: $(FLOW_RTL) flow/config.mk | $(FLOW_BUILD)/logs
+	TMPDIR=/tmp $(ORFS_RUN) clean_synth
+	TMPDIR=/tmp $(ORFS_RUN) $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_RESULTS)/1_2_yosys.v $@
+	cp $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/trc_chip/base/synth_stat.txt $(FLOW_BUILD)/synth_stat.txt
+
+# FLOORPLAN, SCAN AND GRID
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/floorplan.log flow/floorplan.tcl
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/floorplan.odb flow/scan.tcl $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/scan.log flow/scan.tcl
+
+$(FLOW_BUILD)/grid.odb: $(FLOW_BUILD)/scan.odb flow/grid.tcl $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/grid.log flow/grid.tcl
+
+# PLACEMENT
+$(FLOW_BUILD)/global.odb: $(FLOW_BUILD)/grid.odb flow/global_place.tcl $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/global_place.log flow/global_place.tcl
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global.odb flow/detail_place.tcl flow/picture.py $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/detail_place.log flow/detail_place.tcl
+	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/place.def doc/images/placed.png
+
+# The check must fail on a database with known faults.
+.PHONY: place-check-fault
+place-check-fault: $(FLOW_BUILD)/place.odb
+	$(OPENROAD_RUN) flow/check_floorplan_fault.tcl
+	if CHECK_DATABASE=$(FLOW_BUILD)/place_fault.odb $(OPENROAD_RUN) flow/check_floorplan.tcl; then \
+	  echo "the floorplan check passed a faulty database"; exit 1; fi

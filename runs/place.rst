@@ -1,0 +1,61 @@
+=================
+Placement runs
+=================
+
+Full RTL placed with ideal clocks
+=================================
+
+``make place`` runs global placement (timing driven, target density 0.60) and then design repair, setup
+repair and detailed placement, and writes the slow-corner report ``build/flow/reports/place_timing.rpt``.
+On 8 threads global placement took about 4 minutes and the rest about 2.5 minutes. Clocks are ideal, so
+hold figures are only a guide.
+
+Setup repair after placement
+----------------------------
+
+Without setup repair the slow corner failed at 5,630 endpoints, 5,601 of them in the dictionary's state
+flops, all behind one path from the L2 bypass registers through the compare and the state update::
+
+   wns max -1.84
+   tns max -3489.44
+
+``repair_timing -setup`` after ``repair_design`` fixes the shared path with a few dozen cells, and is now
+part of the stage. In the latest run::
+
+      0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.908 |      -92.8 |    -3864.5 |   5375
+   final |       0 |      34 |        8 |      0 |     8 |    +0.0% |   -0.155 |       -0.6 |       -0.6 |      4
+
+test_mode slew
+--------------
+
+The electrical report showed 12 cells on ``test_mode_core`` with a 6.8 ns input slew against 2.51 ns. The
+case analysis on test_mode hides the net from ``repair_design``. The stage now lifts the case analysis
+around ``repair_design``.
+
+Result
+------
+
+======================================== =============
+Figure                                   Value
+======================================== =============
+Placed standard cells                    57,314
+Utilization                              52.09%
+Setup WNS, slow corner                   -0.16 ns
+Setup TNS, slow corner                   -0.60 ns
+Worst setup path                         u_core.u_sigbank.stage_valid[2] to u_core.u_dict.l2_state[8]
+Worst clock gate enable                  -0.02 ns (u_dict state fresh gate)
+Probe input, worst setup                 +2.51 ns (probe_data[31])
+Readout output, worst setup              +4.22 ns (rd_data[1])
+Crossing bounds, worst                   +6.26 ns of 8.695 (probe FIFO word to f_vector)
+Hold, fast corner, worst                 -0.40 ns (rd_valid output)
+Hold, SRAM data in, fast corner          -0.27 ns (trace bank 0 A_DIN)
+======================================== =============
+
+The worst setup paths end in ``l2_state``, the set's valid, fresh and PLRU bits pre-read through a 512:1
+multiplexer in L1, which is the lookup loop that the plan names as a risk. The output hold misses are the
+expected DR-10 shortfall of 0.33 to 0.40 ns, which the hold repair after the tree must cover. Nothing after
+placement ran: no tree, no hold repair, no routing.
+
+The early sign-off run on ``build/flow/place.odb`` passed lock, sdc, constrained and exceptions in both
+modes (SIGNOFF PARTIAL) in 90 s. It notes 23,788 scan pins with no driver, since the chains are not
+stitched yet.

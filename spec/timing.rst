@@ -1,0 +1,233 @@
+=====================
+Timing and floorplan
+=====================
+
+This section derives the port budgets of ``trc_chip`` from the board's timing, and the die, core and pad
+ring from the synthesized area. The constraints in ``constraints/trc_chip.sdc`` and the flow settings in
+``flow/settings.tcl`` carry the numbers given here.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Clocks and modes
+================
+
+All three clocks enter through sg13g2_IOPadIn pads and are asynchronous to each other in functional use.
+Scan shift runs all three pads from the tester at 25 MHz, in phase.
+
+========= ============ ========== ======== ================= ================
+Clock     Pad          func       shift    Setup uncertainty Hold uncertainty
+========= ============ ========== ======== ================= ================
+core_clk  south, SE    8.695 ns   40 ns    0.25 ns           0.05 ns
+probe_clk north, NW    10 ns      40 ns    0.30 ns           0.05 ns
+rd_clk    east, middle 20 ns      40 ns    0.50 ns           0.05 ns
+========= ============ ========== ======== ================= ================
+
+The mode is chosen by the variable ``TRC_MODE``. Mode ``func`` holds test_mode and scan_en at 0 by case
+analysis, and mode ``shift`` holds both at 1. The implementation flow reads mode ``func`` and then releases
+scan_en, so that the shift paths from each scan flop to the next are timed and repaired together with the
+functional paths. Cells and nets are derated by 5% early and late at every corner.
+
+Port budgets
+============
+
+We follow the method of "Timing analysis of a SSRAM controller design" (section on setting and adding the
+constraints to the design). The device at the other end of each interface is described by its
+clock-to-output time, which gives our input delays, and by its setup and hold times, which give our output
+delays. Board traces add to both. For an input launched by the outside device:
+
+- input delay max = tco max of the device + trace max - clock trace min
+- input delay min = tco min of the device + trace min - clock trace max
+
+For an output captured by the outside device:
+
+- output delay max = tsu of the device + trace max - clock trace min
+- output delay min = trace min - clock trace max - th of the device
+
+The requirements state the board's figures as windows at our pins, with the clock at its pin, so the
+device and trace terms are already summed. They hold at every corner of our die, because the board's own
+spread is inside the window. What changes with our corner is the chip's side of each path: pad delay,
+clock insertion and register timing, which the timer computes.
+
+============= ====== ========== ===================================== =========== ===========
+Port          Mode   Clock      Board figure                           Delay min   Delay max
+============= ====== ========== ===================================== =========== ===========
+probe_data,   func   probe_clk  data valid 1.0 to 5.0 ns after the     1.0 (in)    5.0 (in)
+probe_valid,                    forwarded clock edge
+probe_cfg
+rd_rdy        func   rd_clk     host clock-to-output 2.0 to 9.0 ns     2.0 (in)    9.0 (in)
+rd_data,      func   rd_clk     host needs the beat valid from 12 ns   -2.0 (out)  8.0 (out)
+rd_valid                        to 2 ns after the next edge
+probe inputs, shift  all, 40 ns tester drives 1.0 to 10.0 ns after     1.0 (in)    10.0 (in)
+rd_rdy                          the edge
+rd_data,      shift  all, 40 ns tester strobes 30 ns after the edge,   -2.0 (out)  10.0 (out)
+rd_valid                        holds to 2 ns after the next
+============= ====== ========== ===================================== =========== ===========
+
+For the readout outputs the host's window gives the setup side as 20 - 12 = 8 ns of output delay, and the
+hold side as a minimum of -2 ns, so the beat must not change before 2 ns after rd_clk at our pin. In shift
+the tester strobes 30 ns into the 40 ns cycle, which leaves 10 ns.
+
+Every delay counts from the mean arrival of its clock at the registers (``at_mean_arrival``). Before the
+clock tree is built that is the ideal clock edge. Afterwards it is the register nearest the mean, so the
+tree's insertion delay is not charged to the board window. Inputs and clock pads are driven by an
+sg13g2_buf_8. Only rd_data and rd_valid carry the 10 pF board load (DR-8).
+
+Readout output hold
+-------------------
+
+At the slow corner a readout output reaches its pin about 7.3 ns after rd_clk at the register, of which the
+sg13g2_IOPadOut16mA takes 5.4 ns into 10 pF, against the 12 ns limit. At the fast corner rd_valid takes
+1.65 ns (0.21 ns register, 1.44 ns pad), which is 0.40 ns short of the 2 ns that the host needs, and the
+rd_data bits are 0.33 to 0.38 ns short.
+
+We hold the outputs with the constraint alone. The -2.0 ns minimum output delay is a hold check at the fast
+corner, and the flow's hold repair inserts delay cells between the output register and the pad until it is
+met, with the flow's hold margin on top. This is the planned delay of about 0.5 ns (DR-10) placed by the
+tool where the timer sees it, and it costs the slow corner about 1 ns out of more than 4 ns of slack. Delay
+cells written into the RTL would instead be sized by guess and would need the same check to prove them.
+
+Probe inputs
+------------
+
+Data and clock of the probe bus both pass an sg13g2_IOPadIn, so the pad delay cancels, and the hold side
+of the 1.0 ns minimum is spent only by probe_clk's insertion delay into the input registers. The input
+registers sit next to the probe_clk pad in the north-west corner, and the plan keeps this insertion under
+0.8 ns at the slow corner, to be measured once the tree is built. The long wires from the far end of the north edge use the setup slack that the
+5.0 ns maximum leaves: 2.5 ns at the slow corner after placement.
+
+Asynchronous paths
+==================
+
+Each crossing keeps a bound with ``set_max_delay -ignore_clock_latency`` and no hold check
+(``set_false_path -hold``). There are no clock groups and no false paths on whole clocks. The same bounds
+stand in shift, because the scan flops time their functional inputs in every mode (DR-12).
+
+========================================== =============== ===================================
+Path                                       Bound           Reason
+========================================== =============== ===================================
+probe_clk registers to core_clk registers  8.695 ns        FIFO words and the Gray write
+                                                           pointer, one core period
+core_clk registers to probe_clk registers  8.695 ns        Gray read pointer, smaller period
+core_clk registers to rd_clk synchronizers 8.695 ns        Gray write pointer, smaller period
+core_clk registers to other rd_clk         20.0 ns         readout FIFO words, one rd_clk
+registers                                                  period
+rd_clk registers to core_clk registers     8.695 ns        Gray read pointer, smaller period
+rst_n to every register                    8.695 ns        asynchronous assertion
+========================================== =============== ===================================
+
+The constraints find the registers of each clock with ``all_registers -clock`` and tell a readout
+synchronizer stage from a readout data register by its instance name: every ``trc_sync`` instance name
+ends in ``_sync``. The bound is not a proof of the crossing. Gray coding and the qualification of FIFO
+words by the synchronized pointer are the RTL's, and are tested in the testbench.
+
+Floorplan
+=========
+
+The die is set by the pads in width and by utilization in height. Placement utilization is counted as
+standard-cell area (no fill or decap) plus macro area over core area, and is held at 52% within one point.
+
+Areas
+-----
+
+================================================ ============ ==============
+Item                                             Cells        Area (um2)
+================================================ ============ ==============
+Synthesized logic, without ABC's buffers         42,423       877,418
+Tie cells, one for each tied macro pin           6,216        45,116
+Scan flops replacing 11,894 flops                (11,894)     +172,643
+Placed standard cells after repair               57,314       1,173,392
+Four RM_IHPSG13_2P_512x32 (685.49 x 219.77 um)   4            602,601
+Five RM_IHPSG13_1P_512x64 (784.48 x 191.34 um)   5            750,511
+================================================ ============ ==============
+
+The placed standard-cell area is 1.17 mm2, against 0.7 mm2 in the plan, because the RTL has 11,894 flops
+and 1,194 clock gates where the plan counted about 28,000 cells in all. The core therefore grows in height
+and the die with it.
+
+Die and core
+------------
+
+- The north edge holds 27 pads. With a 2 um filler in each of the 28 gaps, they need 27 x 80 + 28 x 2 =
+  2,216 um between the corner cells.
+- Each side of the die spends 70 um on the seal ring, 70 um on the bond pads and 180 um on the pad cells,
+  so the die is at least 2,216 + 2 x 320 = 2,856 um wide. We take 2,860 um.
+- A 60 um gap between the pad cells and the core holds the TopMetal1/TopMetal2 supply ring (two 10 um
+  rails, 3 um apart, 6 um from the core), which leaves a core 2,100 um wide.
+- The first placement of the full RTL gave 1,167,349 um2 of standard cells. The core area for 52% is then
+  (1,167,349 + 1,353,113) / 0.52 = 4,847,000 um2, which is 2,308 um of height, or 611 rows of 3.78 um
+  (2,309.58 um).
+- The die is then 2,860 x 3,066 um and the core runs from (379.68, 378.00) to (2,479.68, 2,687.58) um, on
+  the site grid. The latest placement gives 52.09%.
+
+Pad ring
+--------
+
+Each edge is cut into equal slots of whole microns, and a pad stands in the middle of its slot. Every
+supply pad gets a 2 um sg13g2_Filler400 on both sides, and the remaining gaps are filled (DR-9).
+
+====== ======= =========== ========== ====== ============
+Edge   Slots   Slot pitch  Pad gap    Pads   Spare length
+====== ======= =========== ========== ====== ============
+north  27      82 um       2 um       27     60 um
+south  27      82 um       2 um       12     1,260 um
+east   25      97 um       17 um      23     586 um
+west   25      97 um       17 um      20     826 um
+====== ======= =========== ========== ====== ============
+
+Slots run west to east on the north and south edges and south to north on the east and west edges, from 0.
+An empty slot is marked with a dash.
+
+===== =============================================================================================
+Edge  Slots
+===== =============================================================================================
+north 0 probe_clk, 1 probe_valid, 2 probe_cfg, 3 to 9 probe_data[12] to [18], 10 VDD, 11 VSS,
+      12 to 18 probe_data[19] to [25], 19 IOVDD, 20 IOVSS, 21 to 26 probe_data[26] to [31]
+east  0 -, 1 to 4 rd_data[0] to [3], 5 IOVDD, 6 IOVSS, 7 to 10 rd_data[4] to [7], 11 rd_valid,
+      12 rd_clk, 13 rd_rdy, 14 to 17 rd_data[8] to [11], 18 IOVDD, 19 IOVSS, 20 to 23 rd_data[12] to
+      [15], 24 -
+south 0 -, 1 VDD, 2 VSS, 3 -, 4 rst_n, 5 test_mode, 6 scan_en, 7 -, 8 IOVDD, 9 IOVSS, 10 -, 11 -,
+      12 VDD, 13 VSS, 14 to 17 -, 18 VDD, 19 VSS, 20 to 25 -, 26 core_clk
+west  0 -, 1 VDD, 2 VSS, 3 -, 4 IOVDD, 5 IOVSS, 6 -, 7 VDD, 8 VSS, 9 -, 10 VDD, 11 VSS, 12 -,
+      13 to 24 probe_data[0] to [11]
+===== =============================================================================================
+
+The ring holds 7 VDD, 7 VSS, 5 IOVDD and 5 IOVSS pads, 82 pads in all. The east edge has no core supply
+pads.
+
+Macros
+------
+
+================= =============================== ======== ============== =====================
+Macro             Instance                        Turned   Lower left     Pin edge faces
+================= =============================== ======== ============== =====================
+dictionary way 2  u_core.u_dict.u_dict_way2       MX       core corner    lookup channel, up
+dictionary way 3  u_core.u_dict.u_dict_way3       MX       east of way 2  lookup channel, up
+dictionary way 0  u_core.u_dict.u_dict_way0       R0       above way 2    lookup channel, down
+dictionary way 1  u_core.u_dict.u_dict_way1       R0       above way 3    lookup channel, down
+signature RAM     u_core.u_sigbank.u_sig_ram      R0       north edge     channel to bank 3
+trace bank 3      u_core.u_packer, bank 3         MX       below it       channel to the RAM
+trace bank 2      u_core.u_packer, bank 2         R0       below bank 3   channel to bank 1
+trace bank 1      u_core.u_packer, bank 1         MX       below bank 2   channel to bank 2
+trace bank 0      u_core.u_packer, bank 0         R0       below bank 1   packer logic below
+================= =============================== ======== ============== =====================
+
+- The four ways form a 2 x 2 block flush with the south and west core edges. Their pins all lie on one
+  long edge, so the lower pair is mirrored to face the upper pair across a lookup channel of 120.43 um,
+  which holds ``rdata_q``, the compares and the L2 decision.
+- The ways stand 725.76 um apart in x, which leaves 40.27 um between them for two 20 um halos.
+- The five single-port macros form a column flush with the north core edge, 100.32 um from the east core
+  edge, so that the readout logic and the wires to the east pads pass beside it. Facing pin edges share a
+  channel of 100 um, and back-to-back macros stand 40 um apart.
+- The column's lowest macro ends 513 um above the dictionary block.
+- Every macro has a keep-out of 20 um on all sides, in which no rows are left.
+
+Routing and power
+=================
+
+Signals route on Metal2 to Metal5, on tracks of 0.48 um in x and 0.42 um in y that match the cell grid.
+The supply grid has Metal1 rails under every row, TopMetal1 and TopMetal2 stripes of 4 um every 75.6 um
+over the core, and a TopMetal1/TopMetal2 ring that joins the core rails of the supply pads. The SRAMs bring
+their supplies up on Metal4 straps, which horizontal Metal5 stripes of 2 um every 20 um cross and join to
+the TopMetal1 stripes.
