@@ -45,6 +45,7 @@ module trc_probe_parser (
   logic [3:0] header_count;
   logic       header_op_good;
   logic       header_count_good;
+  logic       header_range_good;
   logic       header_good;
   logic       rollback;
   logic [5:0] push_base;
@@ -68,7 +69,8 @@ module trc_probe_parser (
   assign header_count = beat_data[27:24];
   assign header_op_good = header_op == 4'd1 || header_op == 4'd2;
   assign header_count_good = header_count != 4'd0 && header_count <= 4'd8;
-  assign header_good = header_op_good & header_count_good;
+  assign header_range_good = {1'b0, beat_data[7:0]} + {5'd0, header_count} <= 9'd256;
+  assign header_good = header_op_good & header_count_good & header_range_good;
 
   // A new header or a vector beat drops whatever an unfinished packet pushed
   assign rollback = (config_beat & beat_start) | (vector_beat & packet_open);
@@ -90,7 +92,8 @@ module trc_probe_parser (
     if (config_beat && beat_start) begin
       discard_open = packet_open;
       next_open = 1'b1;
-      next_bad = ~header_good | beat_lost | ~queue_room;
+      // A lost mark on a header closes the open packet, whose end was lost, and leaves this one whole
+      next_bad = ~header_good | ~queue_room;
       next_write = header_op == 4'd1;
       next_packet_count = header_count;
       next_data_count = 4'd0;
