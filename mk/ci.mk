@@ -7,7 +7,7 @@ CI_PLACED := build/flow/place.odb
 ci: model-test ci-signoff place place-check early
 
 ci-signoff:
-	signoff run signoff/trc_chip.toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/trc_chip.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 early: $(CI_PLACED)
 	signoff run signoff/trc_chip.toml --early $(CI_PLACED) --out build/signoff/early
