@@ -33,9 +33,15 @@ Mutant Draw    Change                                          Finding
                                                                of the stitched netlist is the test that reaches it,
                                                                and it is not written yet.
 102    control the SRAM write hold on scan_en stuck open       As mutant 13.
-107    control the early-stop room rule fires on any hit in   The early_stop run used incompressible data, so no
-               the last permitted segment                      hit ever came in that segment. A step with hits in
-                                                               the last permitted segment is added to the run.
+107    control the early-stop room rule fires on any hit  The early_stop run used incompressible data, so no
+               in the last permitted segment                   hit ever came in that segment. The run now has a
+                                                               step with hits from the start of that segment,
+                                                               which must stop on the exact code. Rebuilt with
+                                                               mutant 107 it fails (2,012 vectors captured where
+                                                               2,689 are expected).
 ====== ======= =============================================== =====================================================
+
+The bench runs take 109 to 118 s in all against the 40 s budget, which slows mutants and gate-level
+simulation; most of the time is the drains of the dictionary and full rings at 50 MHz.
 
 Open: mutants 13 and 102 wait for the scan shift simulation, and mutant 90 has no test.

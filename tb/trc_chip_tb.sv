@@ -1537,10 +1537,29 @@ module trc_chip_tb;
       expect_packet_errors(errors_expected, "the packet run");
     endtask
 
-    // RUN: EARLY STOP ON INCOMPRESSIBLE DATA
+    // RUN: EARLY STOP
+    // A vector whose model code is of the wanted kind: a repeat for a hit, else a new vector in the given sets.
+    function automatic logic [31:0] vector_of_kind(trc_coder plan, code_kind_t kind, int first_set, int sets);
+      for (int attempt = 0; attempt < 64; attempt++) begin
+        logic [31:0] vector;
+        code_t code;
+        if (kind == CODE_HIT) vector = plan.codes[plan.codes.size() - 1 - $urandom % 16].vector;
+        else vector = vector_in_set(9'(first_set + $urandom % sets), 23'($urandom));
+        code = plan.decide(vector);
+        if (code.kind == kind) return vector;
+      end
+      fail($sformatf("model: no vector gives a %s code", kind.name()));
+      return plan.codes[plan.codes.size() - 1].vector;
+    endfunction
+
     task automatic run_early_stop();
       logic [31:0] marker;
       int mark;
+      trc_coder plan;
+      int first_hit;
+      int approach;
+      int room_before;
+      int stop_index;
 
       ready_mode = READY_ALWAYS;
       // The trigger lies in segment 4, so the ring has wrapped before the early stop keeps segments 4 to 7.
@@ -1560,6 +1579,81 @@ module trc_chip_tb;
       end
       finish_capture();
       if (coder.trigger_segment < 1) fail("model: the early-stop capture did not wrap before its trigger");
+
+      // The trigger is vector 0, so segment 3 is the last that may open. Its codes mix hits and literals from
+      // the start, and near the end hits take the room to exactly 340 bits and then below.
+      step = "early stop on hits";
+      marker = 32'hC0DE_0340;
+      set_comparator(0, 32'hFFFF_FFFF, marker, 16'd1);
+      configure(0, 32'h7FFF_FFFF, 12, 32'd1);
+      start_capture();
+      plan = new();
+      void'(plan.code(marker, 1'b1));
+      send_vector(marker);
+
+      // Sets 256 to 259 are filled now and left alone, so their next new vectors in segment 3 are evictions.
+      for (int i = 0; i < 16; i++) begin
+        logic [31:0] vector;
+        vector = vector_in_set(9'(256 + i / 4), 23'($urandom));
+        void'(plan.code(vector, 1'b0));
+        send_vector(vector);
+      end
+
+      // FILL SEGMENTS 0 TO 2
+      while (plan.segment < 3 || plan.segment_closed) begin
+        logic [31:0] vector;
+        vector = vector_in_set(9'($urandom % 256), 23'($urandom));
+        void'(plan.code(vector, 1'b0));
+        send_vector(vector);
+      end
+
+      // MIXED CODES IN SEGMENT 3
+      first_hit = -1;
+      while (plan.room() >= EARLY_STOP_ROOM + 4 * CODE_ROOM) begin
+        logic [31:0] vector;
+        code_t code;
+        if (plan.coded % 3 == 1) vector = vector_of_kind(plan, CODE_HIT, 0, 256);
+        else vector = vector_in_set(9'($urandom % 256), 23'($urandom));
+        code = plan.code(vector, 1'b0);
+        if (code.kind == CODE_HIT && first_hit < 0) first_hit = plan.segment_bits - code.length;
+        send_vector(vector);
+      end
+
+      // APPROACH TO THE STOP
+      // Vectors now go one every 11 probe cycles, so none follows the stopping one into the pipeline. At most
+      // two evictions make the room a multiple of 12 above 352, then literals and hits bring it down to 352,
+      // and two hits leave exactly 340 bits and then 328.
+      approach = EARLY_STOP_ROOM + 12;
+      room_before = -1;
+      while (plan.early_stop_index < 0) begin
+        logic [31:0] vector;
+        int room;
+        room = plan.room();
+        if (room <= approach) vector = vector_of_kind(plan, CODE_HIT, 0, 256);
+        else if ((room - approach) % 12 != 0) vector = vector_of_kind(plan, CODE_EVICTION, 256, 4);
+        else if (room - approach >= 36 && plan.coded % 2 == 0) vector = vector_of_kind(plan, CODE_LITERAL, 260, 252);
+        else vector = vector_of_kind(plan, CODE_HIT, 0, 256);
+        room_before = room;
+        void'(plan.code(vector, 1'b0));
+        idle(10);
+        send_vector(vector);
+      end
+
+      // Vectors after the stop must be dropped.
+      for (int i = 0; i < 3; i++) begin
+        idle(10);
+        send_vector(vector_of_kind(plan, CODE_HIT, 0, 256));
+      end
+
+      // STOP POINT
+      stop_index = plan.early_stop_index;
+      if (plan.trigger_segment != 0 || plan.segment != 3) fail("model: the stop does not lie in segment 3 of the trigger");
+      if (first_hit < 0 || first_hit > SEGMENT_BITS / 2) fail("model: segment 3 has no hit in its first half");
+      if (plan.codes[stop_index].kind != CODE_HIT || room_before != EARLY_STOP_ROOM)
+        fail($sformatf("model: the stop is a %s after %0d bits of room, not a hit after exactly %0d",
+                       plan.codes[stop_index].kind.name(), room_before, EARLY_STOP_ROOM));
+      finish_capture();
+      expect_equal(header_word(1), stop_index + 1, "vectors captured at the early stop with spaced vectors");
     endtask
 
     // RUN: RESET
