@@ -13,33 +13,41 @@ failing run, 12 by a hang), 2 were proved equivalent, 2 were set aside by the to
 
 Each survivor was read against the RTL and the bench.
 
-====== ======= =============================================== =====================================================
-Mutant Draw    Change                                          Finding
-====== ======= =============================================== =====================================================
-10     all     a dictionary set's valid and PLRU bits lose     No output can show it. ARM clears the whole state
-               their reset                                     array before the first lookup, and no lookup runs
-                                                               without an ARM, so the reset value is never read.
-32     all     a dictionary set's fresh bits lose their reset  As mutant 10.
-105    control tok_length bit 2 stuck at 1                     No output can show it. The three code lengths 12, 36
-                                                               and 68 all have bit 2 set.
-90     control the parser's queue-room flag stuck at 1         Not reachable by legal traffic. Packets arrive at
-                                                               most one beat per probe_clk cycle and leave one
-                                                               register per core cycle; the deepest fill seen in the
-                                                               unit tests was 16 of 32 words. A bench step with
-                                                               enough read packets held back by a busy response
-                                                               path to fill 32 words has not been found.
-13     all     a clock gate's test enable stuck at 0           Shows only in scan shift. The RTL bench runs
-                                                               test_mode and scan_en low; the scan shift simulation
-                                                               of the stitched netlist is the test that reaches it,
-                                                               and it is not written yet.
-102    control the SRAM write hold on scan_en stuck open       As mutant 13.
-107    control the early-stop room rule fires on any hit  The early_stop run used incompressible data, so no
-               in the last permitted segment                   hit ever came in that segment. The run now has a
-                                                               step with hits from the start of that segment,
-                                                               which must stop on the exact code. Rebuilt with
-                                                               mutant 107 it fails (2,012 vectors captured where
-                                                               2,689 are expected).
-====== ======= =============================================== =====================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Draw
+     - Change
+     - Finding
+   * - 10
+     - all
+     - a dictionary set's valid and PLRU bits lose their reset
+     - No output can show it. ARM clears the whole state array before the first lookup, and no lookup runs without an ARM, so the reset value is never read.
+   * - 32
+     - all
+     - a dictionary set's fresh bits lose their reset
+     - As mutant 10.
+   * - 105
+     - control
+     - tok_length bit 2 stuck at 1
+     - No output can show it. The three code lengths 12, 36 and 68 all have bit 2 set.
+   * - 90
+     - control
+     - the parser's queue-room flag stuck at 1
+     - Not reachable by legal traffic. Packets arrive at most one beat per probe_clk cycle and leave one register per core cycle; the deepest fill seen in the unit tests was 16 of 32 words. A bench step with enough read packets held back by a busy response path to fill 32 words has not been found.
+   * - 13
+     - all
+     - a clock gate's test enable stuck at 0
+     - Shows only in scan shift. The RTL bench runs test_mode and scan_en low; the scan shift simulation of the stitched netlist is the test that reaches it, and it is not written yet.
+   * - 102
+     - control
+     - the SRAM write hold on scan_en stuck open
+     - As mutant 13.
+   * - 107
+     - control
+     - the early-stop room rule fires on any hit in the last permitted segment
+     - The early_stop run used incompressible data, so no hit ever came in that segment. The run now has a step with hits from the start of that segment, which must stop on the exact code. Rebuilt with mutant 107 it fails (2,012 vectors captured where 2,689 are expected).
 
 The bench runs take 109 to 118 s in all against the 40 s budget, which slows mutants and gate-level
 simulation; most of the time is the drains of the dictionary and full rings at 50 MHz.
