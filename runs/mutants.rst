@@ -24,6 +24,10 @@ Each survivor was read against the RTL and the bench.
      - all
      - a dictionary set's valid and PLRU bits lose their reset
      - No output can show it. ARM clears the whole state array before the first lookup, and no lookup runs without an ARM, so the reset value is never read.
+   * - 0
+     - all
+     - the probe_cfg input register loses its reset (survived in the CI run on a59f4f8; set aside in the first)
+     - No output can show it. The register is read only together with the probe_valid input register, which keeps its reset, so its value in the first cycle after reset is never used.
    * - 32
      - all
      - a dictionary set's fresh bits lose their reset
