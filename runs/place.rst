@@ -59,3 +59,30 @@ placement ran: no tree, no hold repair, no routing.
 The early sign-off run on ``build/flow/place.odb`` passed lock, sdc, constrained and exceptions in both
 modes (SIGNOFF PARTIAL) in 90 s. It notes 23,788 scan pins with no driver, since the chains are not
 stitched yet.
+
+Worst paths by group
+====================
+
+``flow/report_groups.tcl`` reads ``place.odb`` of run place-2 with placement parasitics at the slow corner,
+ideal clocks, and reports the worst setup path into each group of the plan
+(``build/flow/reports/place_groups.rpt``)::
+
+   read_capture   slack   0.817  u_core.u_dict.u_dict_way3.u_macro/A_DOUT[21] -> u_core.u_dict.rdata_q[117]$_DFF_PN0_/D
+   dict_write     slack   1.587  u_core.u_dict.byp0_write$_DFF_PN0_/Q -> u_core.u_dict.u_dict_way2.u_macro/B_MEN
+   state_preread  slack  -0.158  u_core.u_sigbank.stage_valid[2]$_DFF_PN0_/Q -> u_core.u_dict.l2_state[8]$_DFF_PN0_/D
+   decision_loop  slack   2.448  u_core.u_dict.byp0_write$_DFF_PN0_/Q -> u_core.u_dict.byp0_write$_DFF_PN0_/D
+   packer         slack   1.218  u_core.u_packer.g_bank[2].u_ram.u_macro/A_DOUT[16] -> u_core.u_packer.g_bank[2].read_q[16]$_DFF_P_/D
+   store_write    slack   0.409  u_core.u_readout.u_fifo.u_read_pointer_sync.q[2]$_DFF_PN0_/Q -> u_core.u_packer.g_bank[3].u_ram.u_macro/A_MEN
+   probe_pads     slack   2.505  probe_data[31] -> u_core.u_probe_rx.input_data[31]$_DFF_P_/D
+   readout_pads   slack   4.218  u_core.u_readout.u_fifo.rd_data[1]$_DFF_PN0_/Q -> rd_data[1]
+
+- The state pre-read is the only group that misses. Its start point is the L1 valid flag, which flat
+  synthesis merged with an equal register of the signature bank's delay line, so the name is the bank's.
+  The 512-way multiplexer of the valid, fresh and PLRU bits lies behind it.
+- Read capture has 0.82 ns with the macro read at 6.4 to 6.7 ns. The dict_read offset (macro clock early)
+  adds to it one for one.
+- The dictionary write enables have 1.59 ns, which bounds how early the dict_write offset can move the B
+  clock.
+- The store write path is the drain read request, which is combinational from the readout FIFO's
+  synchronized read pointer to the macro enable. It has 0.41 ns, so the store offset must stay small or the
+  request must be registered.

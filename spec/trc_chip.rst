@@ -197,7 +197,7 @@ STATUS.arm_ignored. STOP in idle, flush or drain has no effect.
 Trigger comparators
 -------------------
 
-There are N_TRIG comparators (8 in this design; the parameter may be 4 to 12). Comparator k matches a vector
+There are N_TRIG comparators (4 in this design; the parameter may be 4 to 12, see Size). Comparator k matches a vector
 v when ``(v & MASK_k) == (VALUE_k & MASK_k)``. In the capture state, once PRE_COUNT vectors have been
 captured, a match increments OCCURRENCES_k (saturating at 0xFFFF). Comparator k fires on the match that brings
 OCCURRENCES_k to ``max(TARGET_k, 1)``, if TRIGGER_ENABLE bit k is set. Occurrences stop counting once the
@@ -416,6 +416,34 @@ synchronized write pointer), the readout FIFO built the same way, and the reset 
 
 The reference model and the two protocol models, what they check and what they decided, are described in
 :doc:`models`. The unit interfaces are listed in :doc:`units`.
+
+Size
+====
+
+N_TRIG is the area parameter. It was set after the first full synthesis to bring the cell count nearest the
+estimate of 31,000. The counts are of logic cells in the ORFS netlist at the slow corner, without ABC's
+buffers, pads and macros.
+
+====== =========== ======= =============
+N_TRIG Logic cells Flops   Clock gates
+====== =========== ======= =============
+8      42,423      11,894  1,194
+4      40,612      11,506  1,178
+====== =========== ======= =============
+
+We use N_TRIG = 4, the nearest to the estimate within the accepted range of 4 to 12. The design is still about
+9,600 cells (31%) above the estimate, and neither padding nor cutting function is done to close the gap. The
+estimate counted about 28,000 cells before the tree and repair, and these parts of the function exceed it:
+
+- The dictionary's state array holds 512 x 11 flops (valid, fresh and PLRU bits) with two clock gates a set,
+  and its pre-read and update add a 512-way multiplexer and decoder, about 15,500 cells in all against
+  15,000 planned for the whole dictionary unit.
+- The probe receiver holds 32 entries of 36 bits, since each entry carries its start, end and lost marks,
+  and the packet queue holds 32 words, about 5,500 cells against 3,000.
+- The register unit holds the 32-beat response buffer and the comparator registers, about 3,300 cells
+  against 1,200.
+
+The 11,506 flops, nearly nine in ten of them in these three units, are most of the difference.
 
 Scan and test
 =============
