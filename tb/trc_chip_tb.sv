@@ -39,7 +39,7 @@ module trc_chip_tb;
   end
 
   // DESIGN
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic probe_valid = 1'b0;
@@ -1936,9 +1936,13 @@ module trc_chip_tb;
     foreach (drain_dictionary[set, way]) drain_dictionary[set][way] = 32'd0;
     foreach (drain_valid[i]) drain_valid[i] = 16'd0;
 
-    // Judge nothing before reset has acted: outputs start from any state.
+    // Judge nothing before reset has acted: outputs start from any state. A register whose reset net
+    // starts low sees no falling edge in simulation and is cleared only at its first clock edge, so the
+    // monitor starts one rd_clk period after rst_n falls.
     monitor_on = 1'b1;
-    reset_time = 0.0;
+    #(0.2);
+    rst_n = 1'b0;
+    reset_time = $realtime + read_period;
     #(100.0);
     rst_n = 1'b1;
     bench.wait_first_beat();
