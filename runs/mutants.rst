@@ -56,4 +56,7 @@ Each survivor was read against the RTL and the bench.
 The bench runs take 109 to 118 s in all against the 40 s budget, which slows mutants and gate-level
 simulation; most of the time is the drains of the dictionary and full rings at 50 MHz.
 
+A rehearsal of the CI run with N_TRIG = 4 and the bench of commit ``80f98b6`` caught mutant
+107 and passed both bars in 563 s; the other six survivors stand as above.
+
 Open: mutants 13 and 102 wait for the scan shift simulation, and mutant 90 has no test.

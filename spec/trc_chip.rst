@@ -144,11 +144,13 @@ Address   Name               Type Reset      Contents
 0x13+4k   OCCURRENCES_k      RO   0          15:0 matches counted by comparator k
 ========= ================== ==== ========== ===================================================
 
-A write to WINDOW below 6 stores 6 and above 12 stores 12. Counters saturate at all ones, except VECTOR_COUNT, which wraps, so
+A write to WINDOW below 6 stores 6 and above 12 stores 12, judged on the whole 32-bit value. A read of CTRL
+returns zero. Counters saturate at all ones, except VECTOR_COUNT, which wraps, so
 TRIGGER_INDEX and the vector indices of the drain header are modulo 2^32 and STATUS.triggered alone says
 whether the trigger fired. CLEAR zeroes
 OVERFLOW_COUNT, PACKET_ERROR_COUNT and DROP_COUNT and the sticky STATUS bits; it does not touch a capture.
-When one CTRL write carries several commands, CLEAR acts first, then STOP, then ARM.
+When one CTRL write carries several commands, CLEAR acts first, then STOP, then ARM. An event in the same
+cycle as CLEAR is counted after the clear. A packet cut by the end of reset is not counted as an error.
 
 ===== ============ ======================================================================
 Bits  Name         Meaning
@@ -192,7 +194,8 @@ are served in every state.
 
 An ARM in flush or drain sets STATUS.arm_pending and acts when the drain ends, so a new capture never
 overwrites data that has not been drained. An ARM in capture or post-trigger is ignored and sets
-STATUS.arm_ignored. STOP in idle, flush or drain has no effect.
+STATUS.arm_ignored. STOP in idle, flush or drain has no effect. An ARM in the cycle in which capture stops by
+itself (post count reached or early stop) is pending, as after a STOP.
 
 Trigger comparators
 -------------------
