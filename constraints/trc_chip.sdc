@@ -133,3 +133,14 @@ set_false_path -hold -from $core_registers -to $rd_data_registers
 # Gray read pointer of the readout FIFO into its core_clk synchronizer, bounded by the smaller period.
 set_max_delay 8.695 -ignore_clock_latency -from $rd_registers -to $core_registers
 set_false_path -hold -from $rd_registers -to $core_registers
+
+# SCAN INPUTS
+# probe_data[k] also feeds the scan input of chain k's first flop, which for chains 0 to 8 and 11 is a
+# core_clk or rd_clk flop. In func scan_en holds that flop on its functional input, so the path carries no
+# data. It keeps a bound of the longest functional period, which the pad and a wire across the core fit.
+# In shift all clocks run in phase and the path is timed at 40 ns.
+if {$mode eq "func"} {
+  set scan_heads [concat $core_registers $rd_registers]
+  set_max_delay 20.0 -ignore_clock_latency -from [get_ports {probe_data[*]}] -to $scan_heads
+  set_false_path -hold -from [get_ports {probe_data[*]}] -to $scan_heads
+}

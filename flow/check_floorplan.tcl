@@ -243,17 +243,19 @@ set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 verdict routing_layers [expr {"$lowest-$highest" eq $signal_layers && $highest eq $highest_signal_layer}] "signals on $lowest to $highest"
 
 # SCAN FLOPS
+set scan_flop_family [string range $scan_flop 0 end-1]
 set plain 0
 set scan 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq $scan_flop} {
+  # Setup repair may upsize a scan flop, which keeps it a scan flop.
+  if {[string match ${scan_flop_family}* $master]} {
     incr scan
   } elseif {[string match sg13g2_dfrb* $master] || [string match sg13g2_sdf* $master]} {
     incr plain
   }
 }
-verdict scan_flops [expr {$plain == 0 && $scan > 0}] "$scan $scan_flop, $plain other flops"
+verdict scan_flops [expr {$plain == 0 && $scan > 0}] "$scan ${scan_flop_family}* flops, $plain other flops"
 
 if {$failures > 0} {
   puts "FLOORPLAN CHECK FAILED: $failures"

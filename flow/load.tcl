@@ -12,9 +12,11 @@ read_liberty -corner fast $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 read_liberty -corner fast $kit_sram/lib/${dictionary_master}_fast_1p32V_m55C.lib
 read_liberty -corner fast $kit_sram/lib/${store_master}_fast_1p32V_m55C.lib
 
-# Open a stage's database, or the synthesized netlist for the first stage, with the functional
-# constraints. scan_en stays free so that shift paths are timed and repaired too.
-proc load_stage {start} {
+# Open a stage's database, or the synthesized netlist for the first stage, with the constraints of a
+# mode. In func scan_en stays free, so that shift paths are timed and repaired too. Once the tree is
+# built, the constraints are read after the parasitics, since port delays count from the registers' mean
+# arrival, and the clocks are then propagated.
+proc load_stage {start {mode func}} {
   global flow_build platform_dir kit_sram dictionary_master store_master
   if {$start eq "netlist"} {
     read_lef $platform_dir/lef/sg13g2_tech.lef
@@ -29,8 +31,17 @@ proc load_stage {start} {
     read_db $flow_build/$start.odb
   }
   set_dont_use [get_lib_cells {*/sg13g2_IOPad* */sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
-  set ::env(TRC_MODE) func
-  read_sdc constraints/trc_chip.sdc
-  unset_case_analysis [get_ports scan_en]
-  source $platform_dir/setRC.tcl
+  set ::env(TRC_MODE) $mode
+  if {$start in {netlist floorplan scan grid global place stitch}} {
+    read_sdc constraints/trc_chip.sdc
+    source $platform_dir/setRC.tcl
+  } else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_sdc constraints/trc_chip.sdc
+  }
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+  }
 }

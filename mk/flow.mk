@@ -10,7 +10,7 @@ ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
 	NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(FLOW_RTL))"
 
-.PHONY: synth floorplan place place-check
+.PHONY: synth floorplan place place-check stitch clock-tree repair shift-hold global-route route
 
 synth: $(FLOW_BUILD)/synth.v
 
@@ -20,6 +20,18 @@ place: $(FLOW_BUILD)/place.odb
 
 place-check: $(FLOW_BUILD)/place.odb
 	$(OPENROAD_RUN) flow/check_floorplan.tcl
+
+stitch: $(FLOW_BUILD)/stitch.odb
+
+clock-tree: $(FLOW_BUILD)/clock_tree.odb
+
+repair: $(FLOW_BUILD)/repair.odb
+
+shift-hold: $(FLOW_BUILD)/shift_hold.odb
+
+global-route: $(FLOW_BUILD)/global_route.odb
+
+route: $(FLOW_BUILD)/final.odb
 
 $(FLOW_BUILD)/logs:
 	mkdir -p $@
@@ -49,9 +61,37 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global.odb flow/detail_place.tcl flow/pic
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/detail_place.log flow/detail_place.tcl
 	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/place.def doc/images/placed.png
 
+# SCAN CHAINS
+$(FLOW_BUILD)/stitch.odb: $(FLOW_BUILD)/place.odb flow/stitch.tcl $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/stitch.log flow/stitch.tcl
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/check_scan.log flow/check_scan.tcl
+
+# CLOCK TREE AND TIMING REPAIR
+$(FLOW_BUILD)/clock_tree.odb: $(FLOW_BUILD)/stitch.odb flow/clock_tree.tcl flow/macros.tcl $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/clock_tree.log flow/clock_tree.tcl
+
+$(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/clock_tree.odb flow/repair.tcl $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/repair.log flow/repair.tcl
+
+$(FLOW_BUILD)/shift_hold.odb: $(FLOW_BUILD)/repair.odb flow/shift_hold.tcl $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/shift_hold.log flow/shift_hold.tcl
+
+# ROUTING
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/shift_hold.odb flow/global_route.tcl $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/global_route.log flow/global_route.tcl
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/route.log flow/route.tcl
+
 # The check must fail on a database with known faults.
-.PHONY: place-check-fault
+.PHONY: place-check-fault scan-check-fault
 place-check-fault: $(FLOW_BUILD)/place.odb
 	$(OPENROAD_RUN) flow/check_floorplan_fault.tcl
 	if CHECK_DATABASE=$(FLOW_BUILD)/place_fault.odb $(OPENROAD_RUN) flow/check_floorplan.tcl; then \
 	  echo "the floorplan check passed a faulty database"; exit 1; fi
+
+# The scan check must fail on a broken chain and on a chain that leaves its clock.
+scan-check-fault: $(FLOW_BUILD)/stitch.odb
+	$(OPENROAD_RUN) flow/check_scan_fault.tcl
+	if CHECK_DATABASE=$(FLOW_BUILD)/stitch_fault.odb $(OPENROAD_RUN) flow/check_scan.tcl; then \
+	  echo "the scan check passed a broken chain"; exit 1; fi

@@ -1,5 +1,5 @@
 // Core logic of the trace capture chip.
-module trc_core #(parameter int N_TRIG = 8) (
+module trc_core #(parameter int N_TRIG = 4) (
   input  logic core_clk, probe_clk, rd_clk, core_rst_n, probe_rst_n, rd_rst_n, test_mode, scan_en,
   input  logic [11:0] scan_in, output logic [11:0] scan_out,
   input  logic [31:0] probe_data, input logic probe_valid, probe_cfg,

@@ -12,7 +12,20 @@ Run        Stage reached  WNS       TNS       Hold WNS  Overflow DRC   Area     
 synth-1    synthesis      -         -         -         -        -     877,418     42,423   synth.rst
 place-1    placement      -1.84     -3489     -         -        -     1,167,349   57,300   place.rst
 place-2    placement      -0.16     -0.60     -0.40     -        -     1,173,392   57,314   place.rst
+stitch-1   scan chains    -7.94     -70.85    -         -        -     1,190,119   59,560   stitch.rst
+stitch-2   scan chains    -0.30     -3.31     -         -        -     1,190,119   59,560   stitch.rst
+cts-1      clock tree     -1.03     -117.5    -0.61     -        -     1,449,484   66,127   clock_tree.rst
+repair-1   timing repair  -0.11     -0.21     +0.04     -        -     1,470,361   67,389   repair.rst
+shift-1    shift hold     +1.61     0         +0.05     -        -     1,470,410   67,392   repair.rst
+groute-1   global route   -1.40     -1824     -0.93     0        -     -           -        global_route.rst
+groute-2   global route   -0.53     -2.2      -0.93     -        -     -           -        global_route.rst
 ========== ============== ========= ========= ========= ======== ===== =========== ======== ===========
 
 The synthesis row counts logic cells without ABC's buffers. Placement slack uses ideal clocks, and its hold
 figure is a guide only, since the tree is not built.
+
+The stitch-1 slack is a scan input crossing that the SDC then bounded. stitch-2 is the final script and
+SDC, run again to check them, with ideal clocks. The cts-1 figures are those before repair, with the tree
+built, and shift-1 is timed with the shift constraints. groute-1 is timed with the routes' parasitics
+before any repair on them. groute-2 repaired setup on the routes and was stopped by its time limit in hold
+repair, so its hold figure is from before that repair and it wrote no database.

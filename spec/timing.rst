@@ -88,6 +88,11 @@ met, with the flow's hold margin on top. This is the planned delay of about 0.5 
 tool where the timer sees it, and it costs the slow corner about 1 ns out of more than 4 ns of slack. Delay
 cells written into the RTL would instead be sized by guess and would need the same check to prove them.
 
+OpenROAD's hold repair places no cell between an output pad and its port, and after the tree it left
+these outputs up to 0.48 ns short. The repair stage therefore puts sg13g2_dlygate4sd3_1 cells in front of
+each pad's input, one at a time, until the fast corner holds with the 0.05 ns margin. One cell adds about
+0.24 ns at the fast corner.
+
 Probe inputs
 ------------
 
@@ -121,6 +126,37 @@ The constraints find the registers of each clock with ``all_registers -clock`` a
 synchronizer stage from a readout data register by its instance name: every ``trc_sync`` instance name
 ends in ``_sync``. The bound is not a proof of the crossing. Gray coding and the qualification of FIFO
 words by the synchronized pointer are the RTL's, and are tested in the testbench.
+
+Clock tree and macro offsets
+============================
+
+The macro clock pins have their own early branches, tapped from the core_clk tree after it is built. An
+offset is the pins' latency minus the mean latency of the core_clk registers, negative meaning earlier.
+We keep the planned offsets, for these reasons from the placed paths:
+
+- dict_read, -0.35 ns. The read of a way ends in ``rdata_q`` within the same period, and the address comes
+  from the L0 register at the mean. An earlier A_CLK gives the read its time and keeps the address hold.
+- dict_write, -0.20 ns. Port B takes its write enable from the L2 decision, which placement left 0.16 ns
+  short with ideal clocks, so the write offset stays the smaller one.
+- store, -0.30 ns. With ideal clocks the data input of trace bank 0 missed hold by 0.27 ns at the fast
+  corner, and the drain read capture gains from an early clock. The packer's write enables pay for it.
+
+Each offset must be within 150 ps of plan at the slow and the fast corner. The branches are buffers and
+wire, and we expect them to shrink from the slow to the fast corner as the tree's mean does, by about
+1.85. The flow therefore aims at the slow corner at about 1.3 times the plan, which leaves both corners
+equally far from it:
+
+=========== ======= ================= ===========================
+Group       Plan    Slow-corner aim   Pins
+=========== ======= ================= ===========================
+dict_read   -0.35   -0.455            A_CLK of the four ways
+dict_write  -0.20   -0.26             B_CLK of the four ways
+store       -0.30   -0.44             A_CLK of the four trace banks and the signature RAM
+=========== ======= ================= ===========================
+
+The store branch runs along the macro column and keeps more wire, which does not scale with the corner,
+so it aims at the early edge of its window. The branches built so far shrink by 2 to 2.6 times, so their
+fast-corner offsets come out smaller than these aims assume.
 
 Floorplan
 =========
