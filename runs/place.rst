@@ -86,3 +86,19 @@ ideal clocks, and reports the worst setup path into each group of the plan
 - The store write path is the drain read request, which is combinational from the readout FIFO's
   synchronized read pointer to the macro enable. It has 0.41 ns, so the store offset must stay small or the
   request must be registered.
+
+N_TRIG 4
+========
+
+With N_TRIG = 4 the same stages give 55,070 placed standard cells (8,162 buffers, 6,216 tie cells) over
+1,127,597 um2, a utilization of 51.15%, inside the check's one point of 52%. Slack at the slow corner with
+ideal clocks is -0.06 ns (TNS -0.09 ns); the worst path is again the state pre-read, now from the drain's
+valid-bit index, which shares the pre-read multiplexer::
+
+   read_capture   slack   0.943  u_core.u_dict.u_dict_way2.u_macro/A_DOUT[25] -> u_core.u_dict.rdata_q[89]$_DFF_PN0_/D
+   dict_write     slack   0.540  u_core.u_dict.byp0_write$_DFF_PN0_/Q -> u_core.u_dict.u_dict_way0.u_macro/B_MEN
+   state_preread  slack  -0.062  u_core.u_readout.payload_index[3]$_DFFE_PN0P_/Q -> u_core.u_dict.l2_state[10]$_DFF_PN0_/D
+   store_write    slack   1.300  u_core.u_readout.u_fifo.u_read_pointer_sync.q[4]$_DFF_PN0_/Q -> u_core.u_packer.g_bank[3].u_ram.u_macro/A_MEN
+
+The first run of the floorplan check on this database failed on four scan flops that setup repair had
+upsized to sg13g2_sdfrbpq_2. They are still scan flops, so the check now accepts the whole family.

@@ -19,9 +19,12 @@ repair-1   timing repair  -0.11     -0.21     +0.04     -        -     1,470,361
 shift-1    shift hold     +1.61     0         +0.05     -        -     1,470,410   67,392   repair.rst
 groute-1   global route   -1.40     -1824     -0.93     0        -     -           -        global_route.rst
 groute-2   global route   -0.53     -2.2      -0.93     -        -     -           -        global_route.rst
+synth-2    synthesis      -         -         -         -        -     -           40,612   synth.rst
+place-3    placement      -0.06     -0.09     -0.65     -        -     1,127,597   55,070   place.rst
 ========== ============== ========= ========= ========= ======== ===== =========== ======== ===========
 
-The synthesis row counts logic cells without ABC's buffers. Placement slack uses ideal clocks, and its hold
+Runs up to groute-2 used N_TRIG = 8; synth-2 and place-3 use N_TRIG = 4, the committed value, and place-3
+is the placement that CI builds. The synthesis rows count logic cells without ABC's buffers. Placement slack uses ideal clocks, and its hold
 figure is a guide only, since the tree is not built.
 
 The stitch-1 slack is a scan input crossing that the SDC then bounded. stitch-2 is the final script and

@@ -9,35 +9,55 @@ flat timing is what sign-off times.
 
 ![Placed trc_chip](doc/images/placed.png)
 
-The picture is the placed design of run place-2: dictionary ways in the south-west around their lookup
+The picture is the placed design of run place-2 (N_TRIG = 8): dictionary ways in the south-west around their lookup
 channel, trace banks and the signature RAM in a column on the east side.
 
 ## Status
 
-The design is not signed off. It is at the trial-netlist stage: RTL, bench, models, constraints and the flow
-through detailed placement are in; clock trees, routing, GDS and the whole sign-off run are open. RTL is not
-frozen. Figures below come from commit `f04bd4b` (runs synth-1 and place-2 in `runs/runs.rst`; the bench
-figure from `signoff run --only bench` on that commit).
+The design is not signed off. The trial netlist is complete: specification, models, RTL, bench, constraints
+and the flow through placement, which CI rebuilds. Beyond placement the flow has scan stitching, clock trees,
+repair and global route as scripted stages; detailed routing, GDS and the whole sign-off run are open, and
+so is RTL freeze. The design is flat, so flat timing is what sign-off times.
+
+Figures come from commit `4f318e4`. Placement figures are run place-3 (N_TRIG = 4, the committed value),
+the rest of the back end is runs stitch-1 to groute-2 on the N_TRIG = 8 netlist of commit `80f98b6`'s RTL
+(`runs/runs.rst`). The bench figure is from `signoff run --only bench` on the same tree.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Core clock, slow corner, setup | 8.695 ns met | WNS -0.16 ns, ideal clocks, placed | open |
-| Setup and hold, both modes, slow and fast | met | not run past placement | open |
+| Core clock, setup at the slow corner | 8.695 ns met | -0.06 ns placed, ideal clocks; -0.11 ns after the tree and repair; -1.40 ns at global route | open |
+| Hold at the fast corner | met | +0.04 ns after repair; -0.93 ns at global route | open |
+| Shift mode | met | setup +1.61 ns, hold +0.05 ns after repair | not routed |
 | Throughput | 100 M vectors/s without loss | `FIGURE sustained_mvps 100` | met in RTL simulation |
 | F to TOK latency | 5 core cycles | 5, asserted in `trc_core` | met in RTL simulation |
-| Utilization | 52% | 52.09% placed | met at placement |
-| Signal layers | Metal1 to Metal5 | not routed | open |
+| Utilization | 52% | 51.15% placed | met at placement (within one point) |
+| Signal layers | Metal1 to Metal5 | global route on Metal1 to Metal5, no overflow | open until detailed route |
+| core_clk insertion from the pad | 3.5 ns | 3.89 ns slow, 2.45 ns fast | missed |
+| Skew, unplanned core_clk sinks | 0.6 ns | 1.15 ns slow, 0.91 ns fast | missed |
+| Skew, probe_clk and rd_clk | 0.5 ns | 0.41 and 0.41 ns slow, 0.18 and 0.42 ns fast | met after the tree |
+| Offsets within 150 ps of plan | dict_read -0.35, dict_write -0.20, store -0.30 ns | -0.48/-0.24, -0.29/-0.12, -0.60/-0.23 ns (slow/fast) | store missed at slow |
+| Hold and delay cells | under 8% of cell area | 1.39% | met after repair |
 | Static IR drop | 3% per rail | not run | open |
-| core_clk insertion | 3.5 ns | no tree yet | open |
-| Skew | 0.6 ns core, 0.5 ns probe and rd | no tree yet | open |
-| Planned offsets | within 150 ps at both corners | no tree yet | open |
-| Hold and delay cells | under 8% of cell area | no hold repair yet | open |
-| Cells | about 31,000; limit 62,000 | 42,423 logic cells at N_TRIG 8 | over the estimate, see `runs/synth.rst` |
+| Cells | about 31,000; limit 62,000 | 40,612 logic cells at N_TRIG 4 | 31% over the estimate, see the specification's Size section |
 
-Checks that have been run and pass: `signoff run --only lock,design,bench` (all eleven bench runs), the
-early sign-off on the placed database (SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passing in
-both modes), the floorplan check, the reference model's 47 tests and both Murphi models. Not run yet:
-coverage, gate-level simulation, equivalence, crossings, layout, power, IR drop, DRC and LVS.
+Checks that pass on this commit: `signoff run --only lock,design,bench,coverage,mutants` (all eleven bench
+runs; coverage of lines and branches at 90% or more; mutants within both bars), the early sign-off on the
+placed database (SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passing in both modes), the
+floorplan check, the scan chain check on the stitched database, the reference model's 47 tests and both
+Murphi models. Not run yet: gate-level simulation, equivalence, crossings, the scan shift simulation, the
+four-state reset simulation, power, IR drop, DRC, LVS and the whole `make signoff`.
+
+Known misses and weaknesses:
+
+- The bench runs take about 110 s together against a budget of 40 s, which slows mutants and gate-level
+  runs. Most of it is the drains of full rings and the dictionary at 50 MHz and the 1,178 clock gates.
+- Six mutants survive (`runs/mutants.rst`). Four cannot change an output; two show only in scan shift and
+  wait for the scan shift simulation.
+- The core_clk tree misses skew and insertion because every clock gate gets its own subtree
+  (`runs/clock_tree.rst`).
+- The core's `scan_out` is a constant in the RTL, so synthesis folds the test-mode mux and the stitch stage
+  rebuilds it; the RTL needs a real scan output port before equivalence can pass.
+- The cell count is 31% above the estimate (specification, Size).
 
 ## Layout of the repository
 
@@ -64,6 +84,8 @@ command, which is the project's sign-off. `make model` also needs Debian's `rumu
 | `make synth` | ORFS synthesis to `build/flow/synth.v` |
 | `make place` | floorplan, pad ring, macros, scan flops, power grid, global and detailed placement |
 | `make place-check` | holds the placed database to the floorplan and scan targets |
+| `make stitch`, `clock-tree`, `repair`, `shift-hold`, `global-route` | the stages after placement, each from the previous database |
+| `make place-groups` | worst placed path of each timing group |
 | `make bench` | all bench runs in Verilator |
 | `make model-test` | reference model tests |
 | `make model` | Murphi models and their mutants, outside CI |
