@@ -53,8 +53,10 @@ Each survivor was read against the RTL and the bench.
      - the early-stop room rule fires on any hit in the last permitted segment
      - The early_stop run used incompressible data, so no hit ever came in that segment. The run now has a step with hits from the start of that segment, which must stop on the exact code. Rebuilt with mutant 107 it fails (2,012 vectors captured where 2,689 are expected).
 
-The bench runs take 109 to 118 s in all against the 40 s budget, which slows mutants and gate-level
-simulation; most of the time is the drains of the dictionary and full rings at 50 MHz.
+The bench runs took 109 to 118 s in all against the 40 s budget, which slows mutants and gate-level
+simulation; most of the time is the drains of the dictionary and full rings at 50 MHz. Every run but the
+workload and no_stall now drains on a 9.1 ns rd_clk, which brought the runs to 60 s; mutants then took
+466 s on 6 cores and passed with the same six survivors.
 
 A rehearsal of the CI run with N_TRIG = 4 and the bench of commit ``80f98b6`` caught mutant
 107 and passed both bars in 563 s; the other six survivors stand as above.

@@ -30,7 +30,9 @@ module trc_chip_tb;
     end
   end
 
+  // Runs other than the workload may drain on a faster rd_clk, which shortens each drain.
   initial begin
+    void'($value$plusargs("read_period_ns=%f", read_period));
     #2.9;
     forever begin
       #(read_period / 2.0);

@@ -49,8 +49,9 @@ four-state reset simulation, power, IR drop, DRC, LVS and the whole `make signof
 
 Known misses and weaknesses:
 
-- The bench runs take about 110 s together against a budget of 40 s, which slows mutants and gate-level
-  runs. Most of it is the drains of full rings and the dictionary at 50 MHz and the 1,178 clock gates.
+- The bench runs take about 60 s together against a budget of 40 s, which slows mutants and gate-level
+  runs. Every run but the workload and no_stall drains on a 9.1 ns rd_clk (down from 110 s at 20 ns); the
+  rest is the dictionary drain of 4,096 beats in every capture and the 1,178 clock gates.
 - Six mutants survive (`runs/mutants.rst`). Four cannot change an output; two show only in scan shift and
   wait for the scan shift simulation.
 - The core_clk tree misses skew and insertion because every clock gate gets its own subtree
