@@ -1,0 +1,121 @@
+# SIMULATION CHECKS
+CHECKS_BUILD := build/checks
+CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Both checks run in Icarus, which is four-state and takes the kit's models as they are. Verilator leaves the
+# delayed reset of the kit's flop model undriven, so every flop would stay in reset.
+ICARUS := iverilog -g2012 -DFUNCTIONAL
+
+.PHONY: checks scan-shift scan-shift-fault reset-sim reset-sim-fault
+
+checks: scan-shift scan-shift-fault reset-sim reset-sim-fault
+
+# KIT MODELS
+# The flop models get a 0.1 ns output delay in a copy. With zero delay a flop behind a deeper clock buffer
+# samples the new output of the flop before it, and a chain behind the clock tree loses bits.
+CHECKS_CELLS := $(CHECKS_BUILD)/models/sg13g2_stdcell.v
+CHECKS_MODELS := $(CHECKS_CELLS) \
+	$(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+$(CHECKS_CELLS): $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v mk/checks.mk
+	mkdir -p $(@D)
+	sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #0.1 (\2, \3);/' $< > $@.tmp
+	for cell in sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2; do \
+	  sed -n "/^module $$cell /,/^endmodule/p" $@.tmp | grep -q 'buf #0.1 (Q, int_fwire_IQ);' \
+	    || { echo "no output delay in the model of $$cell"; exit 1; }; \
+	done
+	mv $@.tmp $@
+
+# Compile a testbench and its netlist: $(1) work folder, $(2) top module, $(3) sources
+define icarus_compile
+	$(ICARUS) -I $(1) -s $(2) -o $(1)/$(2).vvp $(3) $(CHECKS_MODELS) > $(1)/compile.log 2>&1 \
+	  || { grep -v 'ifnone with an edge' $(1)/compile.log | tail -20; exit 1; }
+endef
+
+# Run a compiled testbench: $(1) work folder, $(2) top module, $(3) time-out in seconds
+define icarus_run
+	timeout $(3) vvp -n $(1)/$(2).vvp > $(1)/simulation.log 2>&1; echo $$? > $(1)/status
+	grep -v '\$$finish called' $(1)/simulation.log | tail -40
+endef
+
+# SCAN SHIFT
+# The chain lengths and ends come from the stitch stage's log of the same run as the database.
+SCAN_DATABASE ?= build/flow/final.odb
+SCAN_STITCH_LOG ?= build/flow/logs/stitch.log
+SCAN_FAULT_CHAIN ?= 4
+SCAN_TIMEOUT := 3600
+SCAN_BUILD := $(CHECKS_BUILD)/scan_shift
+SCAN_FAULT_BUILD := $(CHECKS_BUILD)/scan_shift_fault
+
+# Netlist of the database without physical-only cells, and the chain table: $(1) work folder
+define scan_netlist
+	test -f $(SCAN_DATABASE) || { echo "no database $(SCAN_DATABASE)"; exit 1; }
+	test -f $(SCAN_STITCH_LOG) || { echo "no stitch log $(SCAN_STITCH_LOG)"; exit 1; }
+	rm -rf $(1)
+	mkdir -p $(1)
+	SCAN_DATABASE=$(SCAN_DATABASE) SCAN_NETLIST=$(1)/netlist.v \
+	  openroad -no_init -no_splash -threads 1 -exit checks/scan_shift/write_netlist.tcl > $(1)/netlist.log 2>&1 \
+	  || { tail -20 $(1)/netlist.log; exit 1; }
+	test -s $(1)/netlist.v
+	python3 checks/scan_shift/chains.py $(SCAN_STITCH_LOG) $(1)/chains.svh
+endef
+
+scan-shift: $(CHECKS_CELLS)
+	$(call scan_netlist,$(SCAN_BUILD))
+	$(call icarus_compile,$(SCAN_BUILD),scan_shift_tb,checks/scan_shift/scan_shift_tb.sv $(SCAN_BUILD)/netlist.v)
+	$(call icarus_run,$(SCAN_BUILD),scan_shift_tb,$(SCAN_TIMEOUT))
+	test "$$(cat $(SCAN_BUILD)/status)" = 0
+	grep -qx 'SCAN SHIFT PASS' $(SCAN_BUILD)/simulation.log
+
+# One flop is left out of a chain. The target passes only when the check fails on that chain alone.
+scan-shift-fault: $(CHECKS_CELLS)
+	$(call scan_netlist,$(SCAN_FAULT_BUILD))
+	python3 checks/scan_shift/skip_flop.py $(SCAN_STITCH_LOG) $(SCAN_FAULT_CHAIN) \
+	  $(SCAN_FAULT_BUILD)/netlist.v $(SCAN_FAULT_BUILD)/faulty.v
+	$(call icarus_compile,$(SCAN_FAULT_BUILD),scan_shift_tb,checks/scan_shift/scan_shift_tb.sv $(SCAN_FAULT_BUILD)/faulty.v)
+	$(call icarus_run,$(SCAN_FAULT_BUILD),scan_shift_tb,$(SCAN_TIMEOUT))
+	test "$$(cat $(SCAN_FAULT_BUILD)/status)" = 1
+	grep -qx 'SCAN SHIFT FAIL' $(SCAN_FAULT_BUILD)/simulation.log
+	grep -Eq '^chain +$(SCAN_FAULT_CHAIN) .*FAIL$$' $(SCAN_FAULT_BUILD)/simulation.log
+	test "$$(grep -Ec '^chain .*FAIL$$' $(SCAN_FAULT_BUILD)/simulation.log)" = 1
+	@echo "the scan shift check failed on chain $(SCAN_FAULT_CHAIN) as it must"
+
+# FOUR-STATE RESET
+RESET_RTL ?= $(sort $(wildcard rtl/*.sv))
+RESET_TIMEOUT := 600
+RESET_BUILD := $(CHECKS_BUILD)/reset
+RESET_FAULT_BUILD := $(CHECKS_BUILD)/reset_fault
+
+# Elaborate and simulate: $(1) work folder, $(2) RTL files
+define reset_simulation
+	RESET_RTL="$(2)" RESET_NETLIST=$(1)/trc_chip.v yosys -q -l $(1)/elaborate.log -c checks/reset/elaborate.tcl \
+	  > /dev/null || { tail -20 $(1)/elaborate.log; exit 1; }
+	$(call icarus_compile,$(1),reset_tb,checks/reset/reset_tb.sv $(1)/trc_chip.v)
+	$(call icarus_run,$(1),reset_tb,$(RESET_TIMEOUT))
+endef
+
+reset-sim: $(CHECKS_CELLS)
+	rm -rf $(RESET_BUILD)
+	mkdir -p $(RESET_BUILD)
+	$(call reset_simulation,$(RESET_BUILD),$(RESET_RTL))
+	test "$$(cat $(RESET_BUILD)/status)" = 0
+	grep -qx 'RESET X PASS' $(RESET_BUILD)/simulation.log
+
+# The signature RAM's write sequencer loses its reset in a copy of the RTL, so the macro's enables start
+# unknown and stay so while the chip is idle. The target passes only when the check reports them.
+reset-sim-fault: $(CHECKS_CELLS)
+	rm -rf $(RESET_FAULT_BUILD)
+	mkdir -p $(RESET_FAULT_BUILD)/rtl
+	cp $(RESET_RTL) $(RESET_FAULT_BUILD)/rtl/
+	sed -i "/if (!core_rst_n) begin/,/end else/{/write_active <= 1'b0;/d}" $(RESET_FAULT_BUILD)/rtl/trc_sigbank.sv
+	! cmp -s rtl/trc_sigbank.sv $(RESET_FAULT_BUILD)/rtl/trc_sigbank.sv
+	$(call reset_simulation,$(RESET_FAULT_BUILD),$(addprefix $(RESET_FAULT_BUILD)/rtl/,$(notdir $(RESET_RTL))))
+	test "$$(cat $(RESET_FAULT_BUILD)/status)" = 1
+	grep -qx 'RESET X FAIL' $(RESET_FAULT_BUILD)/simulation.log
+	grep -Eq '^u_sig_ram +samples +[0-9]+ +unknown +[1-9]' $(RESET_FAULT_BUILD)/simulation.log
+	@echo "the reset check reported the unknown signature RAM enables as it must"
