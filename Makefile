@@ -6,4 +6,4 @@ all: place
 include $(sort $(wildcard mk/*.mk))
 
 help:
-	@echo "make bench | model | model-test | synth | floorplan | place | place-check | early | ci-signoff | signoff"
+	@echo "make bench | model | model-test | synth | place | stitch | clock-tree | repair | shift-hold | global-route | route | gds | signoff | checks | check-targets"

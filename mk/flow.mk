@@ -95,3 +95,24 @@ scan-check-fault: $(FLOW_BUILD)/stitch.odb
 	$(OPENROAD_RUN) flow/check_scan_fault.tcl
 	if CHECK_DATABASE=$(FLOW_BUILD)/stitch_fault.odb $(OPENROAD_RUN) flow/check_scan.tcl; then \
 	  echo "the scan check passed a broken chain"; exit 1; fi
+
+# TARGET CHECK
+# The chip targets that sign-off does not measure, held on build/flow/final.odb or on CHECK_DATABASE.
+TARGETS_DATABASE = $(or $(CHECK_DATABASE),$(FLOW_BUILD)/final.odb)
+TARGETS_BUILD := build/targets
+
+.PHONY: check-targets check-targets-fault
+check-targets: $(TARGETS_DATABASE) flow/check_targets.tcl flow/macros.tcl flow/check_floorplan.tcl $(FLOW_SETTINGS)
+	CHECK_DATABASE=$(TARGETS_DATABASE) $(OPENROAD_RUN) flow/check_targets.tcl
+
+# The check must fail on every fault that the fault script plants, each with a measured figure.
+check-targets-fault: $(TARGETS_DATABASE) flow/check_targets.tcl flow/check_targets_fault.tcl $(FLOW_SETTINGS)
+	mkdir -p $(TARGETS_BUILD)
+	CHECK_DATABASE=$(TARGETS_DATABASE) $(OPENROAD_RUN) flow/check_targets_fault.tcl
+	CHECK_DATABASE=$(FLOW_BUILD)/targets_fault.odb $(OPENROAD_RUN) flow/check_targets.tcl > $(TARGETS_BUILD)/fault.log; \
+	  status=$$?; grep -E ' (PASS|FAIL|INFO)$$' $(TARGETS_BUILD)/fault.log; \
+	  if [ $$status -eq 0 ]; then echo "the target check passed a faulty database"; exit 1; fi
+	for target in "offset dict_write slow" "skew probe_clk fast" "hold cell share" "pad order west"; do \
+	  grep "^$$target " $(TARGETS_BUILD)/fault.log | grep -v "not measured" | grep -q ' FAIL$$' \
+	    || { echo "the target check missed the fault in $$target"; exit 1; }; \
+	done
