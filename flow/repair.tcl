@@ -35,7 +35,7 @@ foreach port [get_ports {rd_data[*] rd_valid}] {
     set driver [[[sta::sta_to_db_pin $pad_input] getNet] getFirstOutput]
     lassign [[$driver getInst] getLocation] x y
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pad_input \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name hold_${pad}_ -net_name hold_${pad}_
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name hold_${pad}_buffer -net_name hold_${pad}_net
     estimate_parasitics -placement
     incr readout_delays
   }

@@ -1,4 +1,7 @@
 set flow_build build/flow
+if {[info exists ::env(FLOW_BUILD)]} {
+  set flow_build $::env(FLOW_BUILD)
+}
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit_sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set thread_count 8

@@ -49,10 +49,12 @@ proc output_net {inst} {
 }
 
 # SCAN FLOPS BY DOMAIN
+# Placement's repair may have resized a scan flop to a stronger twin, so the family is matched.
+set scan_family [string range $scan_flop 0 end-1]
 set domain_of {}
 foreach clock [dict keys $chain_plan] {
   foreach cell [all_registers -clock $clock -cells] {
-    if {[get_property $cell ref_name] ne $scan_flop} {
+    if {![string match $scan_family* [get_property $cell ref_name]]} {
       continue
     }
     set name [[sta::sta_to_db_inst $cell] getName]
@@ -64,7 +66,7 @@ foreach clock [dict keys $chain_plan] {
 }
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $scan_flop} {
+  if {[string match $scan_family* [[$inst getMaster] getName]]} {
     lappend scan_flops $inst
   }
 }

@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/place.odb"          # the placed database until the routed one exists
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -50,3 +51,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and are stitched into chains after placement"
+
+# CROSSINGS
+# The top bit of each binary FIFO pointer equals the top bit of its Gray code, and synthesis merges the two
+# registers, so read_pointer[5] stands for that Gray bit.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_probe_rx.u_probe_fifo.read_pointer[5]", "u_core.u_probe_rx.u_probe_fifo.read_pointer_gray", "u_core.u_probe_rx.u_probe_fifo.write_pointer_gray", "u_core.u_readout.u_fifo.read_pointer_gray", "u_core.u_readout.u_fifo.write_pointer_gray"]
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer in the reading domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_probe_reset_sync.first_stage", "u_probe_reset_sync.second_stage", "u_rd_reset_sync.first_stage", "u_rd_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous assert, synchronous release, one synchronizer for each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset pad bypasses the synchronizers, so the tester controls every register's reset directly"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_probe_rx.u_probe_fifo.g_entry[*].entry_register"]
+to = ["u_core.u_probe_rx.f_cfg", "u_core.u_probe_rx.f_end", "u_core.u_probe_rx.f_lost", "u_core.u_probe_rx.f_start", "u_core.u_probe_rx.f_vector"]
+reason = "probe FIFO words, read in core_clk only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_readout.u_fifo.g_entry[*].entry_q"]
+to = ["u_core.u_readout.u_fifo.rd_data"]
+reason = "readout FIFO words, read in rd_clk only below the synchronized write pointer"
