@@ -19,17 +19,17 @@ BENCH_KIT_MODELS := \
 
 # Runs, separated by semicolons; design.json holds the same list.
 BENCH_RUNS := \
-	+test=registers +read_period_ns=9.1;\
-	+test=capture +read_period_ns=9.1;\
-	+test=bypass +read_period_ns=9.1;\
-	+test=loops +read_period_ns=9.1;\
-	+test=overflow +read_period_ns=9.1;\
-	+test=fill +read_period_ns=9.1;\
-	+test=packets +read_period_ns=9.1;\
-	+test=early_stop +read_period_ns=9.1;\
-	+test=reset +verilator+rand+reset+2 +verilator+seed+7 +read_period_ns=9.1;\
+	+test=registers +read_period_ns=8.8;\
+	+test=capture +read_period_ns=8.8;\
+	+test=bypass +read_period_ns=8.8;\
+	+test=loops +read_period_ns=8.8;\
+	+test=overflow +read_period_ns=8.8;\
+	+test=fill +read_period_ns=8.8;\
+	+test=packets +read_period_ns=8.8;\
+	+test=early_stop +read_period_ns=8.8;\
+	+test=reset +verilator+rand+reset+2 +verilator+seed+7 +read_period_ns=8.8;\
 	+test=workload;\
-	+test=no_stall +probe_period_ns=8.8
+	+test=no_stall +probe_period_ns=8.8 +read_period_ns=8.8
 
 .PHONY: bench bench-build bench-one
 

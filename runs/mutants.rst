@@ -55,10 +55,25 @@ Each survivor was read against the RTL and the bench.
 
 The bench runs took 109 to 118 s in all against the 40 s budget, which slows mutants and gate-level
 simulation; most of the time is the drains of the dictionary and full rings at 50 MHz. Every run but the
-workload and no_stall now drains on a 9.1 ns rd_clk, which brought the runs to 60 s; mutants then took
-466 s on 6 cores and passed with the same six survivors.
+workload then drained on a 9.1 ns rd_clk, which brought the runs to 60 s.
+
+A profile of the bench (gprof and perf on our own Verilator build) put 67% of the simulator's time in the
+1,178 clock-gate cell models and 29% in evaluating clock triggers, so every clock edge of any clock is
+expensive. The bench now drains on an 8.8 ns rd_clk, parks probe_clk while it waits for a drain, sends
+register reads back to back, and runs shorter stimulus with the same steps and checks. ``rtl_simulation_s``
+fell from 68.4 to 27.8 s on a quiet machine and reads 38 to 47 s while the flow runs beside it, so the
+budget is not held with margin. Coverage is 99.8% of lines and 97.9% of branches. The shorter early-stop
+step first let mutant 9 survive (the room rule using the hit length for every code); the step now sends
+its last vectors one every 11 probe cycles and checks that the capture ends on exactly the model's vector
+with an eviction as the stopping code, and mutant 9 is caught again. The final run caught 27 of 30 in the
+general draw and 17 of 20 in control logic.
+
+On scratch copies of the RTL, one clock gate per dictionary set in place of two brought all runs to 24 s,
+and flop enables in place of the per-set gates to 8.5 s. That change is for the RTL, not the bench.
 
 A rehearsal of the CI run with N_TRIG = 4 and the bench of commit ``80f98b6`` caught mutant
 107 and passed both bars in 563 s; the other six survivors stand as above.
 
-Open: mutants 13 and 102 wait for the scan shift simulation, and mutant 90 has no test.
+Open: mutants 13 and 102 act only in scan shift. The scan shift simulation of the stitched netlist now
+exists (``make scan-shift``), but the mutant check runs the RTL bench, where no chain exists, so they
+survive there. Mutant 90 has no test.

@@ -6,18 +6,26 @@ module trc_chip_tb;
   // CLOCKS
   real core_period = 8.695;
   real probe_period = 10.0;
-  real read_period = 20.0;
+  real capture_read_period = 20.0;
+  real drain_read_period = 20.0;
+  real read_period;
   bit core_running = 1'b1;
+  bit probe_running = 1'b1;
   logic core_clk = 1'b0;
   logic probe_clk = 1'b0;
   logic rd_clk = 1'b0;
 
+  // A stopped clock stays low until it is restarted and adds no simulation events meanwhile.
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     #1.3;
     forever begin
       #(core_period / 2.0);
-      core_clk = core_running ? ~core_clk : 1'b0;
+      if (!core_clk && !core_running) begin
+        wait (core_running);
+        #(core_period / 2.0);
+      end
+      core_clk = ~core_clk;
     end
   end
 
@@ -26,13 +34,19 @@ module trc_chip_tb;
     #0.4;
     forever begin
       #(probe_period / 2.0);
+      if (!probe_clk && !probe_running) begin
+        wait (probe_running);
+        #(probe_period / 2.0);
+      end
       probe_clk = ~probe_clk;
     end
   end
 
-  // Runs other than the workload may drain on a faster rd_clk, which shortens each drain.
+  // rd_clk keeps the stated 20 ns while a capture runs. Runs other than the workload may drain on a
+  // faster rd_clk, which must stay slower than core_clk so that the readout FIFO never runs dry in a frame.
   initial begin
-    void'($value$plusargs("read_period_ns=%f", read_period));
+    void'($value$plusargs("read_period_ns=%f", drain_read_period));
+    read_period = drain_read_period;
     #2.9;
     forever begin
       #(read_period / 2.0);
@@ -72,10 +86,12 @@ module trc_chip_tb;
   string step = "start";
 
   // WATCHDOG
-  real watchdog_us = 5000.0;
+  real watchdog_us = 1500.0;
 
   // PROBE PORT
-  localparam int ARM_GAP = 25;
+  // The packet's trailing idle beat and ARM_GAP put the next vector 17 probe cycles after a command's last
+  // beat, one cycle past the window in which the specification leaves their order open.
+  localparam int ARM_GAP = 15;
   int probe_cycle = 0;
   int beat_cycle = -1;
   logic [31:0] sent [$];
@@ -219,6 +235,27 @@ module trc_chip_tb;
       core_running = 1'b1;
     endtask
 
+    // PROBE CLOCK PARK
+    // The probe clock stops while the bench waits for a drain with nothing to send. The idle cycles
+    // first carry the last beat through the input registers and close any packet.
+    task automatic park_probe();
+      idle(8);
+      probe_running = 1'b0;
+    endtask
+
+    function automatic void unpark_probe();
+      probe_running = 1'b1;
+    endfunction
+
+    // READOUT CLOCK
+    function automatic void capture_clock();
+      read_period = capture_read_period;
+    endfunction
+
+    function automatic void drain_clock();
+      read_period = drain_read_period;
+    endfunction
+
     // SHADOW REGISTERS
     function automatic int comparator_field(logic [7:0] address);
       if (address < REGISTER_COMPARATORS) return -1;
@@ -291,6 +328,29 @@ module trc_chip_tb;
       requests.push_back(request);
       pending.push_back(id);
       send_packet({header(OPERATION_READ, count, address)});
+    endtask
+
+    // Response beats owed to the reads in flight, tag beats included.
+    function automatic int beats_owed();
+      int owed;
+      owed = 0;
+      foreach (pending[i]) owed += 2 + 2 * requests[pending[i]].count;
+      return owed;
+    endfunction
+
+    // Sends a read once the response buffer surely has room for its answer, so that reads can overlap.
+    task automatic queue_read(logic [7:0] address, int count, output int id);
+      int cycles;
+      cycles = 0;
+      while (beats_owed() + 2 + 2 * count > RESPONSE_BUFFER_BEATS) begin
+        @(posedge rd_clk);
+        cycles++;
+        if (cycles > 20000) begin
+          fail("reads in flight were never answered");
+          while (pending.size() > 0) requests[pending.pop_front()].dropped = 1'b1;
+        end
+      end
+      request_read(address, count, id);
     endtask
 
     task automatic wait_read(int id);
@@ -505,24 +565,32 @@ module trc_chip_tb;
     // REGISTER MAP CHECK
     task automatic check_register_map(bit counters_at_reset);
       int address;
+      int ids [$];
       address = 0;
+      ids = {};
       while (address < 256) begin
-        logic [31:0] values [8];
+        int id;
         int count;
         count = 1 + $urandom % 8;
         if (address + count > 256) count = 256 - address;
-        read_registers(8'(address), count, values);
-        for (int i = 0; i < count; i++) begin
-          logic [7:0] register;
-          register = 8'(address + i);
-          if (register == REGISTER_CTRL) continue;
-          if (!mapped(register)) expect_equal(values[i], 0, $sformatf("unmapped register 0x%02h", register));
-          else if (writable(register) || register <= REGISTER_PARAMS)
-            expect_equal(values[i], shadow[register], $sformatf("register 0x%02h", register));
-          else if (counters_at_reset)
-            expect_equal(values[i], reset_value(register), $sformatf("register 0x%02h after reset", register));
-        end
+        queue_read(8'(address), count, id);
+        ids.push_back(id);
         address += count;
+      end
+      foreach (ids[n]) begin
+        wait_read(ids[n]);
+        for (int i = 0; i < requests[ids[n]].count; i++) begin
+          logic [31:0] value;
+          logic [7:0] register;
+          value = requests[ids[n]].values[i];
+          register = requests[ids[n]].address + 8'(i);
+          if (register == REGISTER_CTRL) continue;
+          if (!mapped(register)) expect_equal(value, 0, $sformatf("unmapped register 0x%02h", register));
+          else if (writable(register) || register <= REGISTER_PARAMS)
+            expect_equal(value, shadow[register], $sformatf("register 0x%02h", register));
+          else if (counters_at_reset)
+            expect_equal(value, reset_value(register), $sformatf("register 0x%02h after reset", register));
+        end
       end
     endtask
 
@@ -577,6 +645,7 @@ module trc_chip_tb;
       signatures.window_log2 = shadow[REGISTER_WINDOW];
       drain_mark = drains_done;
       captures++;
+      capture_clock();
     endfunction
 
     task automatic configure(logic [31:0] pre_count, logic [31:0] post_count, int window_log2, logic [31:0] enable);
@@ -594,14 +663,16 @@ module trc_chip_tb;
       sent = {};
     endtask
 
+    // Vectors ahead of the STOP packet in the FIFO are always captured, so it needs no gap before it.
     task automatic stop_capture();
-      idle(ARM_GAP);
       write_register(REGISTER_CTRL, COMMAND_STOP);
+      drain_clock();
     endtask
 
     task automatic wait_drain_header(int mark);
       int cycles;
       cycles = 0;
+      drain_clock();
       while (tags_seen[FRAME_HEADER] <= mark) begin
         @(posedge rd_clk);
         cycles++;
@@ -612,19 +683,27 @@ module trc_chip_tb;
       end
     endtask
 
+    task automatic wait_dictionary_frames(int count);
+      park_probe();
+      while (tags_seen[FRAME_DICTIONARY] < count) @(posedge rd_clk);
+      unpark_probe();
+    endtask
+
     task automatic wait_drain(output bit ended);
       int cycles;
       cycles = 0;
       ended = 1'b1;
-      while (drains_done <= drain_mark) begin
+      drain_clock();
+      park_probe();
+      while (drains_done <= drain_mark && ended) begin
         @(posedge rd_clk);
         cycles++;
         if (cycles > 60000) begin
           fail("drain did not end");
           ended = 1'b0;
-          return;
         end
       end
+      unpark_probe();
     endtask
 
     // Names the code that holds a bit of the model's trace, for fault reports.
@@ -808,23 +887,32 @@ module trc_chip_tb;
 
       // REGISTERS AFTER THE DRAIN
       if (read_back) begin
-        logic [31:0] values [8];
+        int status_id;
+        int count_id;
+        int occurrence_ids [MAXIMUM_COMPARATORS];
+        logic [31:0] value;
+
         idle(10);
-        read_registers(REGISTER_STATUS, 1, values);
-        expect_equal(values[0][2:0], STATE_IDLE, "STATUS.state after the drain");
-        expect_equal(values[0][STATUS_TRIGGERED], trigger.trigger_index >= 0, "STATUS.triggered after the drain");
-        if (early_known) expect_equal(values[0][STATUS_EARLY_STOP], early, "STATUS.early_stop after the drain");
-        read_registers(REGISTER_VECTOR_COUNT, 2, values);
-        expect_equal(values[0], count, "VECTOR_COUNT");
-        expect_equal(values[1], (trigger.trigger_index >= 0) ? trigger.trigger_index : 32'hFFFF_FFFF, "TRIGGER_INDEX");
+        queue_read(REGISTER_STATUS, 1, status_id);
+        queue_read(REGISTER_VECTOR_COUNT, 2, count_id);
+        for (int k = 0; k < comparators; k++) queue_read(REGISTER_COMPARATORS + 8'(4 * k + 3), 1, occurrence_ids[k]);
+
+        wait_read(status_id);
+        value = requests[status_id].values[0];
+        expect_equal(value[2:0], STATE_IDLE, "STATUS.state after the drain");
+        expect_equal(value[STATUS_TRIGGERED], trigger.trigger_index >= 0, "STATUS.triggered after the drain");
+        if (early_known) expect_equal(value[STATUS_EARLY_STOP], early, "STATUS.early_stop after the drain");
+        wait_read(count_id);
+        expect_equal(requests[count_id].values[0], count, "VECTOR_COUNT");
+        expect_equal(requests[count_id].values[1], (trigger.trigger_index >= 0) ? trigger.trigger_index : 32'hFFFF_FFFF,
+                     "TRIGGER_INDEX");
         for (int k = 0; k < comparators; k++) begin
-          logic [31:0] value;
-          read_register(REGISTER_COMPARATORS + 8'(4 * k + 3), value);
-          expect_equal(value, trigger.occurrences[k], $sformatf("OCCURRENCES_%0d", k));
+          wait_read(occurrence_ids[k]);
+          expect_equal(requests[occurrence_ids[k]].values[0], trigger.occurrences[k], $sformatf("OCCURRENCES_%0d", k));
         end
       end
-      $display("capture %0d: %0d vectors, %0d segments, %0d decoded, %0d windows, early stop %0b", captures, count,
-               retained, decoder.vectors.size(), signatures.written, early);
+      $display("capture %0d: %0d vectors, %0d segments of %0d, %0d decoded, %0d windows, early stop %0b", captures,
+               count, retained, coder.segment + 1, decoder.vectors.size(), signatures.written, early);
     endtask
 
     task automatic finish_capture(int sticky = -1, int drop_count = -1, bit read_back = 1'b1);
@@ -908,19 +996,19 @@ module trc_chip_tb;
       configure(0, 0, 9, 0);
       start_capture();
       ids = {};
-      for (int i = 0; i < 1500; i++) begin
+      for (int i = 0; i < 400; i++) begin
         send_vector(mixed_vector());
-        if (i % 300 == 150) begin
-          request_read((i % 600 == 150) ? REGISTER_STATUS : REGISTER_VECTOR_COUNT, 1, id);
+        if (i % 80 == 40) begin
+          request_read((i % 160 == 40) ? REGISTER_STATUS : REGISTER_VECTOR_COUNT, 1, id);
           ids.push_back(id);
         end
-        if (i == 700) write_register(REGISTER_CTRL, COMMAND_ARM);
+        if (i == 180) write_register(REGISTER_CTRL, COMMAND_ARM);
       end
       foreach (ids[i]) begin
         wait_read(ids[i]);
         if (requests[ids[i]].address == REGISTER_STATUS) begin
           logic [31:0] expected_status;
-          expected_status = STATE_CAPTURE | ((requests[ids[i]].sent_before > 700) ? 32'h80 : 32'h0);
+          expected_status = STATE_CAPTURE | ((requests[ids[i]].sent_before > 180) ? 32'h80 : 32'h0);
           expect_equal(requests[ids[i]].values[0], expected_status, "STATUS during capture");
         end else if (requests[ids[i]].values[0] < requests[ids[i]].sent_before
                      || requests[ids[i]].values[0] > requests[ids[i]].sent_before + 16) begin
@@ -971,8 +1059,7 @@ module trc_chip_tb;
       // With the buffer empty and a dictionary frame holding the stream, the first count-8 read takes
       // 18 of the 32 response beats, so the next two cannot fit and must be dropped.
       step = "read_dropped";
-      mark = tags_seen[FRAME_DICTIONARY];
-      while (tags_seen[FRAME_DICTIONARY] <= mark) @(posedge rd_clk);
+      wait_dictionary_frames(tags_seen[FRAME_DICTIONARY] + 1);
       ids = {};
       request_read(REGISTER_COMPARATORS, 8, id);
       ids.push_back(id);
@@ -987,6 +1074,7 @@ module trc_chip_tb;
       expect_equal(value, STATE_CAPTURE | 32'h100, "STATUS after the pending arm acted");
 
       step = "empty capture";
+      ready_mode = READY_ALWAYS;
       take_arm_settings();
       sent = {};
       stop_capture();
@@ -1006,9 +1094,9 @@ module trc_chip_tb;
       set_comparator(1, 32'hFFFF_FFFF, 32'h0000_0001, 16'd1);
       set_comparator(2, 32'h0000_000F, 32'h0000_0005, 16'd9);
       set_comparator(3, 32'h0000_0000, 32'h0000_0000, 16'd0);
-      configure(50, 1000, 8, 32'b0011);
+      configure(50, 400, 8, 32'b0011);
       start_capture();
-      for (int i = 0; i < 1800; i++) begin
+      for (int i = 0; i < 1200; i++) begin
         if (i inside {30, 120, 400, 700}) send_vector(pattern | ($urandom & 32'hFFFF));
         else send_vector(mixed_vector());
         if (i == 100) write_register(REGISTER_WINDOW, 6);
@@ -1022,7 +1110,7 @@ module trc_chip_tb;
       set_comparator(comparators - 1, 32'hFFFF_FFFF, marker, 16'd0);
       configure(0, 700, 6, 32'd1 << (comparators - 1));
       start_capture();
-      for (int i = 0; i < 15000; i++) send_vector(mixed_vector());
+      for (int i = 0; i < 7700; i++) send_vector(mixed_vector());
       send_vector(marker);
       for (int i = 0; i < 800; i++) send_vector(mixed_vector());
       finish_capture(0);
@@ -1196,18 +1284,18 @@ module trc_chip_tb;
       for (int i = 0; i < 1200; i++) loop.push_back(scramble(32'h1000_0000 + i));
       configure(0, 0, 12, 0);
       start_capture();
-      for (int pass = 0; pass < 4; pass++) foreach (loop[i]) send_vector(loop[i]);
+      for (int pass = 0; pass < 3; pass++) foreach (loop[i]) send_vector(loop[i]);
       stop_capture();
       finish_capture(0, 0);
 
-      // Four vectors in every set fill all 2,048 entries, so every later pass must hit.
+      // Four vectors in every set fill all 2,048 entries, so the second pass must hit throughout.
       step = "loop over 2,048 vectors four per set";
       loop = {};
       for (int set = 0; set < SETS; set++)
         for (int way = 0; way < WAYS; way++) loop.push_back(vector_in_set(9'(set), 23'($urandom)));
       configure(0, 0, 12, 0);
       start_capture();
-      for (int pass = 0; pass < 4; pass++) foreach (loop[i]) send_vector(loop[i]);
+      for (int pass = 0; pass < 2; pass++) foreach (loop[i]) send_vector(loop[i]);
       stop_capture();
       finish_capture(0, 0);
       for (int i = 2048; i < coder.codes.size(); i++) begin
@@ -1491,7 +1579,7 @@ module trc_chip_tb;
       for (int i = 0; i < 1000; i++) send_vector(mixed_vector());
       mark = tags_seen[FRAME_DICTIONARY];
       stop_capture();
-      while (tags_seen[FRAME_DICTIONARY] <= mark) @(posedge rd_clk);
+      wait_dictionary_frames(mark + 1);
       write_register(REGISTER_CTRL, COMMAND_ARM);
       read_register(REGISTER_STATUS, value);
       expect_equal(value, STATE_DRAIN | 32'h440, "STATUS with an arm waiting for the drain");
@@ -1573,14 +1661,30 @@ module trc_chip_tb;
       mark = tags_seen[FRAME_HEADER];
 
       // Incompressible vectors until the drain begins, with the marker once before PRE_COUNT and once after.
+      // Vectors near the stop go one every 11 probe cycles, so the stop falls on the exact code.
+      plan = new();
       for (int i = 0; i < 9000 && tags_seen[FRAME_HEADER] == mark; i++) begin
         logic [31:0] vector;
         vector = scramble(32'h4100_0000 + i);
         if (i inside {2400, 2995}) vector = marker;
+        if (plan.trigger_segment >= 0 && plan.segment == plan.trigger_segment + 3 && plan.room() < 2 * EARLY_STOP_ROOM)
+          idle(10);
+        if (plan.early_stop_index < 0) void'(plan.code(vector, i == 3010));
         send_vector(vector);
       end
       finish_capture();
       if (coder.trigger_segment < 1) fail("model: the early-stop capture did not wrap before its trigger");
+      stop_index = plan.early_stop_index;
+      if (stop_index < 0) begin
+        fail("model: the vectors sent never reach the early stop");
+      end else begin
+        expect_equal(header_word(1), stop_index + 1, "vectors captured at the early stop after wraps");
+
+        // The stopping code is long enough that the bound for a hit would have let it pass.
+        if (plan.codes[stop_index].kind == CODE_HIT
+            || plan.segment_bits - plan.codes[stop_index].length > SEGMENT_BITS - EARLY_STOP_ROOM - 12)
+          fail("model: the early stop after wraps does not test the room rule of a long code");
+      end
 
       // The trigger is vector 0, so segment 3 is the last that may open. Its codes mix hits and literals from
       // the start, and near the end hits take the room to exactly 340 bits and then below.
@@ -1660,13 +1764,17 @@ module trc_chip_tb;
 
     // RUN: RESET
     task automatic expect_reset_state(string what);
-      logic [31:0] values [8];
-      read_registers(REGISTER_STATUS, 8, values);
+      int state_id;
+      int counter_id;
+      queue_read(REGISTER_STATUS, 8, state_id);
+      queue_read(REGISTER_PACKET_ERROR_COUNT, 2, counter_id);
+      wait_read(state_id);
       for (int i = 0; i < 8; i++)
-        expect_equal(values[i], reset_value(REGISTER_STATUS + 8'(i)), $sformatf("register 0x%02h %s", REGISTER_STATUS + i, what));
-      read_registers(REGISTER_PACKET_ERROR_COUNT, 2, values);
-      expect_equal(values[0], 0, $sformatf("PACKET_ERROR_COUNT %s", what));
-      expect_equal(values[1], 0, $sformatf("DROP_COUNT %s", what));
+        expect_equal(requests[state_id].values[i], reset_value(REGISTER_STATUS + 8'(i)),
+                     $sformatf("register 0x%02h %s", REGISTER_STATUS + i, what));
+      wait_read(counter_id);
+      expect_equal(requests[counter_id].values[0], 0, $sformatf("PACKET_ERROR_COUNT %s", what));
+      expect_equal(requests[counter_id].values[1], 0, $sformatf("DROP_COUNT %s", what));
     endtask
 
     task automatic expect_quiet(int cycles, string what);
@@ -1732,12 +1840,8 @@ module trc_chip_tb;
       start_capture();
       for (int i = 0; i < 700; i++) send_vector(mixed_vector());
       stop_capture();
-      begin
-        int mark;
-        mark = tags_seen[FRAME_DICTIONARY];
-        while (tags_seen[FRAME_DICTIONARY] <= mark + 1) @(posedge rd_clk);
-        repeat (317) @(posedge rd_clk);
-      end
+      wait_dictionary_frames(tags_seen[FRAME_DICTIONARY] + 2);
+      repeat (317) @(posedge rd_clk);
       #3.3;
       reset_chip();
       expect_quiet(300, "after a reset during a drain");
@@ -1765,9 +1869,9 @@ module trc_chip_tb;
       step = "reset across the readout crossing";
       for (int k = 0; k < 44; k++) begin
         request_read(REGISTER_ID, 8, id, 1'b1);
-        #(40.0 + k * 9.1);
+        #(40.0 + k * read_period);
         reset_chip();
-        expect_quiet(40, "after a reset during a response");
+        expect_quiet(20, "after a reset during a response");
         wait_first_beat();
         read_register(REGISTER_ID, value);
         expect_equal(value, CHIP_ID, "ID read right after a reset during a response");
@@ -1885,8 +1989,8 @@ module trc_chip_tb;
   end
 
   // READOUT HANDSHAKE
-  always @(posedge rd_clk) begin
-    #4.0;
+  // rd_rdy changes at the falling edge, half a cycle before the chip samples it.
+  always @(negedge rd_clk) begin
     case (ready_mode)
       READY_ALWAYS: rd_rdy = 1'b1;
       READY_RANDOM: rd_rdy = ($urandom % 4) != 0;
