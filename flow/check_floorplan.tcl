@@ -143,8 +143,9 @@ verdict keep_out [expr {$intruders == 0}] "$intruders cells within $macro_halo u
 
 # PADS
 set ports {}
+# The tree builder marks the clock ports' nets as CLOCK.
 foreach term [$block getBTerms] {
-  if {[[$term getNet] getSigType] eq "SIGNAL"} {
+  if {[[$term getNet] getSigType] in {SIGNAL CLOCK}} {
     dict set ports [$term getName] [$term getIoType]
   }
 }

@@ -2,30 +2,37 @@ source flow/load.tcl
 load_stage shift_hold
 
 # ROUTING LAYERS
-# Signals route on Metal1 to Metal5. The capacity adjustment of 0.3 on the cell-grid tracks is what the
-# kit's signal layers take without overflow at this size.
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-set_global_routing_layer_adjustment Metal1-Metal5 0.3
+# Signals and clocks route on Metal2 to Metal5, with Metal1 for pin access only. Capacity is held back on
+# Metal2, where the cell pins crowd, so that detailed routing finds room and converges. Horizontal routes
+# leave the store column's channels only on Metal3 and Metal5 at the channel ends, which overflowed at
+# adjustments of 0.5 and 0.15, so those two layers keep most of their capacity.
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.05
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -verbose -congestion_report_file $flow_build/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 
 # TIMING REPAIR ON GLOBAL ROUTES
-# Routed wires load the readout and lookup logic well beyond placement's estimate, so setup and hold are
-# repaired again with the routes' parasitics, and the changed nets are routed incrementally.
+# Routed wires load the long nets beyond placement's estimate, so design rules and setup are repaired
+# again with the routes' parasitics, and the changed nets are routed incrementally. Hold is repaired
+# here only within a small cell budget, since each inserted cell reroutes its nets.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
 
 # ANTENNA REPAIR
-repair_antennas sg13g2_antennanp -iterations 5
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_antennas -report_file $flow_build/reports/antenna_global.rpt
 
 write_db $flow_build/global_route.odb

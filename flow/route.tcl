@@ -14,11 +14,23 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -output_drc $flow_build/reports/route_drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 -drc_report_iter_step 5 -verbose 1
+set_routing_layers -signal $signal_layers -clock $signal_layers
+detailed_route -output_drc $flow_build/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# ANTENNA CHECK
+# Each repair round reroutes the changed nets, so it runs only when the routed wires break the rule.
+set antenna_rounds 0
+while {[check_antennas -report_file $flow_build/reports/antenna_route.rpt] > 0 && $antenna_rounds < 3} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  detailed_placement
+  check_placement -verbose
+  detailed_route -output_drc $flow_build/reports/route_drc.rpt -verbose 1
+  incr antenna_rounds
+}
 
 write_db $flow_build/final.odb
 write_def $flow_build/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_antennanp bondpad_70x70} $flow_build/final.v
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -91,3 +91,84 @@ What failed or went unchecked
   in the plan. The probe inputs still hold (1.14 ns of slack in shift at the fast corner) and keep 2.3 ns
   of setup slack at global route.
 - The clock slew at typical and the port-register spread that sign-off checks were not measured.
+
+Second tree, N_TRIG 4
+=====================
+
+We rebuilt the tree on the N_TRIG 4 stitch database (11,506 flops, 1,178 gates) and read every core_clk
+register's arrival and depth, grouped by what drives it. Only 748 registers have no gate. The tree
+builder's log showed the cause of most of the spread::
+
+   [INFO CTS-0011]  Clock net "core_clk_core" for macros has 1144 sinks.
+   [INFO CTS-0029]  Macro  sinks will be clustered in groups of up to 4 and with maximum cluster diameter of 1569.0 um.
+
+It counts the clock gates as macros, so a leaf buffer fed four gates up to 1.5 mm apart. Its latency
+balancing inserted no delay buffers in any run, and ``-balance_levels`` and ``set_wire_rc -clock`` left
+the tree unchanged, byte for byte. Every run below is the stage's tree at the slow corner, registers only,
+with estimated parasitics.
+
+=================================================== =============== ============== ==============
+Run and change                                      Insertion (ns)  Skew slow (ns) Skew fast (ns)
+=================================================== =============== ============== ==============
+cts-2: stage of commit ``4f318e4``, 200 um          2.69 to 4.04    1.35           0.81
+cts-3: gates clustered 8 at a time within 60 um     2.70 to 3.72    1.03           0.59
+cts-4: and buffers 400 um apart                     2.30 to 3.41    1.11           0.72
+cts-5: no buffer behind small gates                 2.28 to 3.60    1.32           0.83
+cts-6: gates moved on estimated taps                2.60 to 3.74    1.14           0.95
+cts-7: large gates cloned, ungated delay, moves     2.63 to 3.45    0.83           0.48
+cts-8: ungated delay first, leaves movable (stage)  2.61 to 3.33    0.72           0.46
+=================================================== =============== ============== ==============
+
+- cts-4 took two trunk levels out, so insertion met 3.5 ns, but the ungated registers came 0.36 ns before
+  the gated ones and the large gated groups 0.3 ns after the small ones.
+- cts-5 left gates of up to eight registers without a buffer. The gates are X1 cells, and the clock slew at
+  their registers reached 0.71 ns at the slow corner, so the buffer stays.
+- cts-6 moved gates to taps chosen from an estimate of tap arrival plus 0.4 ps/um of wire. The estimate
+  was poor for far taps, and taps measured before the ungated delay went in were 0.26 ns stale, so the
+  moves spread the registers instead. Taps are now measured again after each step, a move is checked after
+  one timing update and undone if it made things worse, and taps lie within 250 um (500 um for groups of
+  more than 16 registers).
+- cts-7 cloned the 153 gates that drive more than eight registers (646 clones), which brought the late
+  tail of the MISR, parser queue and FIFO registers back to the bulk.
+- cts-8 adds the ungated delay before the gate moves, and lets the leaves of the ungated tree move like
+  gates. A leaf first moved onto its own output net and the stage looped, so leaf nets are no taps.
+
+The stage also swaps a core_clk leaf buffer for buf_4 when its net spans under 150 um (170 leaves). An
+unrestricted swap of 2,389 leaves, probe_clk and rd_clk included, raised the rd_clk skew to 0.74 ns.
+Two calls of the tree builder in one session, to give probe_clk and rd_clk their own buffer distance,
+stopped with CTS-0065 in the second call's characterization.
+
+cts-8 figures
+-------------
+
+======== ====== ============ ========= ========= ====================
+Clock    Corner Insertion    Mean      Skew      Target
+======== ====== ============ ========= ========= ====================
+core_clk slow   2.61 to 3.33 3.02      0.72      0.6 (missed), 3.5 (met)
+core_clk fast   1.45 to 1.91 1.72      0.46      0.6 (met)
+probe_clk slow  1.24 to 1.76 1.67      0.52      0.5 (missed)
+probe_clk fast  0.62 to 0.86 0.81      0.24      0.5 (met)
+rd_clk   slow   1.32 to 1.93 1.63      0.61      0.5 (missed)
+rd_clk   fast   0.56 to 1.23 0.92      0.68      0.5 (missed)
+======== ====== ============ ========= ========= ====================
+
+=========== ======= ================ ================ ======================================
+Group       Plan    Slow             Fast             Within 150 ps at both corners
+=========== ======= ================ ================ ======================================
+dict_read   -0.35   -0.52 to -0.44   -0.16 to -0.11   no (two pins at slow, all at fast)
+dict_write  -0.20   -0.34 to -0.31   -0.07 to -0.05   no at fast
+store       -0.30   -0.53 to -0.45   -0.24 to -0.18   no at slow (three pins)
+=========== ======= ================ ================ ======================================
+
+What failed or went unchecked
+-----------------------------
+
+- The offsets shrink about three times from the slow to the fast corner, while the registers' mean shrinks
+  1.76 times. Each macro branch is one buffer and up to a few hundred um of wire from its tap, and the wire
+  does not scale, so no slow-corner aim holds both corners. The branches need as many buffer stages as
+  the tree, each with little wire, which the next tree stage must build.
+- core_clk misses 0.6 ns at the slow corner. The ungated registers alone spread 0.6 ns, and the gate moves
+  reach only taps within 500 um.
+- rd_clk and probe_clk miss 0.5 ns. Their trees use the core_clk's 400 um buffer distance.
+- The figures use estimated parasitics. The target check (``make check-targets``) measures the routed
+  database with extracted ones.

@@ -61,3 +61,20 @@ What failed or went unchecked
 - The SRAMs' LEF has no antenna values, so ``check_antennas`` cannot see nets into the macros. Antenna
   cells beside the macro pins were not placed.
 - The shift constraints were not timed at global route.
+
+Third run, N_TRIG 4, reduced capacity on Metal2 and Metal3
+==========================================================
+
+The stage now routes signals and clocks on Metal2 to Metal5, with Metal1 for pin access only, and holds
+capacity back where pins crowd, so that detailed routing converges sooner. With adjustments of 0.65,
+0.5, 0.15 and 0.15 on Metal2 to Metal5 the router ran all 50 extra iterations and stopped::
+
+   Metal2          454346        142864           31.44%             0 /  0 /  0
+   Metal3          813323        229562           28.23%             1 /  0 /  4
+   Metal5         1402938        106280            7.58%             1 /  0 /  6
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The ten overflows sit at the two ends of the channel between trace banks 1 and 2 (x = 1,598 and
+2,354 um, y = 1,872 to 1,966 um), where the bank's data nets leave the channel. Horizontal routes leave it
+only on Metal3 and Metal5 there, since the macros block the lower layers and the macro grid's Metal5
+stripes take part of Metal5. The stage now keeps 0.3 on Metal3 and 0.05 on Metal5, and 0.5 on Metal2.

@@ -2,9 +2,13 @@ include = "signoff/trc_chip.limits.toml"
 design = "design.json"
 patience = 4
 
+# Another database may be judged with -D database=PATH, while working.
+[vars]
+database = "build/flow/final.odb"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "$database"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -46,9 +50,10 @@ name = ["u_pad_rd_valid/pad", "u_pad_rd_data_*/pad"]
 reason = "the 10 pF board load of the readout outputs is within the pad's delay tables, not its pin limits"
 
 # Scan enables and scan inputs of the flops are wired after placement.
+# Chains shift out on rd_data through a test-mode mux that the stitch stage inserts, so with test_mode
+# held at 0 every output keeps its function and is compared.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and are stitched into chains after placement"
 

@@ -130,6 +130,23 @@ words by the synchronized pointer are the RTL's, and are tested in the testbench
 Clock tree and macro offsets
 ============================
 
+The clock targets, as the requirements set them, are:
+
+- The registers of core_clk without a planned offset lie within 0.6 ns of each other, and those of
+  probe_clk and rd_clk within 0.5 ns, at the slow and at the fast corner. Clock-gate clock pins are nodes of
+  the tree, not sinks.
+- core_clk reaches every sink, the offset macro pins included, within 3.5 ns of the core_clk pad at the
+  slow corner.
+- Hold buffers and delay cells take under 8% of the standard-cell area.
+
+Nearly every core_clk register sits behind a clock gate, and the gates drive groups of 2 to 68 registers.
+The tree builder puts a buffer after each gate and a tree of its own after a large one, so the registers of
+large groups came up to 0.6 ns after those of small groups. The clock tree stage therefore clones each gate
+that drives more than eight registers, one clone for each group of at most eight registers that lie
+together, before the tree is built. The clones share the gate's enable and test enable. Every gated
+register is then one gate and one leaf buffer below the tree. The 748 registers without a gate hang on a
+register tree of their own, which gets delay buffers at its root until its mean reaches the gated mean.
+
 The macro clock pins have their own early branches, tapped from the core_clk tree after it is built. An
 offset is the pins' latency minus the mean latency of the core_clk registers, negative meaning earlier.
 We keep the planned offsets, for these reasons from the placed paths:
