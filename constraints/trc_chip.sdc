@@ -59,8 +59,9 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 10.0 [get_ports {rd_data[*] rd_valid}]
 
 # PROBE INTERFACE
+# Board budgets count from the clock edge at the pin, so the tree's latency is part of every port path.
 set probe_inputs [get_ports {probe_data[*] probe_valid probe_cfg}]
-set probe_board [at_mean_arrival probe_clk]
+set probe_board {-clock probe_clk}
 set probe_late 5.0
 if {$mode eq "shift"} {
   set probe_late 10.0
@@ -69,7 +70,7 @@ set_input_delay {*}$probe_board -min 1.0 $probe_inputs
 set_input_delay {*}$probe_board -max $probe_late $probe_inputs
 
 # READOUT INTERFACE
-set readout_board [at_mean_arrival rd_clk]
+set readout_board {-clock rd_clk}
 set ready_early 2.0
 set ready_late 9.0
 set output_late 8.0

@@ -17,12 +17,18 @@ check_placement -verbose
 set_routing_layers -signal $signal_layers -clock $signal_layers
 detailed_route -output_drc $flow_build/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
-# ANTENNA CHECK
-# Each repair round reroutes the changed nets, so it runs only when the routed wires break the rule.
+write_db $flow_build/routed.odb
+
+# ANTENNA REPAIR
+# The fill leaves no room for diodes, so it comes out for each round and goes back before the router
+# mends the changed nets.
 set antenna_rounds 0
-while {[check_antennas -report_file $flow_build/reports/antenna_route.rpt] > 0 && $antenna_rounds < 3} {
+while {[check_antennas -report_file $flow_build/reports/antenna_route.rpt] > 0 && $antenna_rounds < 2} {
+  remove_fillers
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
   detailed_placement
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
   check_placement -verbose
   detailed_route -output_drc $flow_build/reports/route_drc.rpt -verbose 1
   incr antenna_rounds

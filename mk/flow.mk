@@ -80,8 +80,9 @@ $(FLOW_BUILD)/shift_hold.odb: $(FLOW_BUILD)/repair.odb flow/shift_hold.tcl $(FLO
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/shift_hold.odb flow/global_route.tcl $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/global_route.log flow/global_route.tcl
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl flow/picture.py $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/route.log flow/route.tcl
+	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/final.def doc/images/routed.png
 
 # The check must fail on a database with known faults.
 .PHONY: place-check-fault scan-check-fault

@@ -74,3 +74,19 @@ since the SDC's reference pins cannot be read twice in one session, and writes
        final |       0 |       3 |            0 |    +0.0% |   0.050 |   0.000 | u_core.u_dict.u_state.g_set[169].kept[2]$_DFF_PN0_/SCD
 
 Shift now holds by 0.05 ns and keeps 1.61 ns of setup slack. Func was not timed again after this stage.
+
+repair-2 and shift-2, on the cts-8 tree
+=======================================
+
+The same stages ran on the cts-8 tree (N_TRIG 4, 646 gate clones). Setup repair left 21 endpoints, all
+clock-gate enables, most of them on clones, whose enable wires now reach the groups' centroids and whose
+clock inputs moved up the tree::
+
+   final |  1 |  50 |  15 |  0 |  20 | +0.0% | -0.140 | -0.2 | -1.1 | 21 | clock_gate_clone_497/GATE
+
+Hold repair in func added 501 buffers and the readout outputs took their delay cells as before; hold and
+delay cells are 9,128 of 1,461,577 um2 (0.62%), against 1.39% on the old tree, since the tree is better
+balanced. The shift-hold stage found nothing left under its 0.05 ns margin.
+
+- The readout output loop runs a full parasitic estimate after each delay cell, so it takes most of the
+  stage's 25 minutes. An incremental update would serve.

@@ -21,10 +21,18 @@ groute-1   global route   -1.40     -1824     -0.93     0        -     -        
 groute-2   global route   -0.53     -2.2      -0.93     -        -     -           -        global_route.rst
 synth-2    synthesis      -         -         -         -        -     -           40,612   synth.rst
 place-3    placement      -0.06     -0.09     -0.65     -        -     1,127,597   55,070   place.rst
+stitch-3   scan chains    -         -         -         -        -     -           -        stitch.rst
+cts-2      clock tree     -         -         -         -        -     -           -        clock_tree.rst
+cts-8      clock tree     -0.87     -130.9    -         -        -     -           -        clock_tree.rst
+repair-2   timing repair  -0.14     -1.1      +0.05     -        -     1,461,577   -        repair.rst
+shift-2    shift hold     -         -         +0.05     -        -     -           -        repair.rst
+groute-3   global route   -         -         -         10       -     -           -        global_route.rst
+groute-4   global route   -0.11     -0.38     +0.03     0        -     1,467,821   -        global_route.rst
 ========== ============== ========= ========= ========= ======== ===== =========== ======== ===========
 
-Runs up to groute-2 used N_TRIG = 8; synth-2 and place-3 use N_TRIG = 4, the committed value, and place-3
-is the placement that CI builds. The synthesis rows count logic cells without ABC's buffers. Placement slack uses ideal clocks, and its hold
+Runs up to groute-2 used N_TRIG = 8; synth-2 and later runs use N_TRIG = 4, the committed value, and
+place-3 is the placement that CI builds. stitch-3 to groute-4 are the back end of commit ``9ec4f30`` on
+that placement; cts-3 to cts-7 were trials of the tree stage, recorded in clock_tree.rst without rows. The synthesis rows count logic cells without ABC's buffers. Placement slack uses ideal clocks, and its hold
 figure is a guide only, since the tree is not built.
 
 The stitch-1 slack is a scan input crossing that the SDC then bounded. stitch-2 is the final script and

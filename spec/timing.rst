@@ -69,9 +69,11 @@ For the readout outputs the host's window gives the setup side as 20 - 12 = 8 ns
 hold side as a minimum of -2 ns, so the beat must not change before 2 ns after rd_clk at our pin. In shift
 the tester strobes 30 ns into the 40 ns cycle, which leaves 10 ns.
 
-Every delay counts from the mean arrival of its clock at the registers (``at_mean_arrival``). Before the
-clock tree is built that is the ideal clock edge. Afterwards it is the register nearest the mean, so the
-tree's insertion delay is not charged to the board window. Inputs and clock pads are driven by an
+Every delay counts from the clock edge at the chip's clock pin, as the board sees it, so the tree's
+insertion delay is part of every port path. (The first full pass counted from the registers' mean
+arrival, which the sign-off check of the port budgets rejects at pads: with 1.5 to 1.7 ns of probe_clk
+and rd_clk insertion the inputs' minimum then read 2.5 ns instead of 1.0 ns.) A probe input's hold at the
+first register must therefore cover the probe_clk insertion, which the hold repair provides. Inputs and clock pads are driven by an
 sg13g2_buf_8. Only rd_data and rd_valid carry the 10 pF board load (DR-8).
 
 Readout output hold
