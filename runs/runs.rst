@@ -28,11 +28,14 @@ repair-2   timing repair  -0.14     -1.1      +0.05     -        -     1,461,577
 shift-2    shift hold     -         -         +0.05     -        -     -           -        repair.rst
 groute-3   global route   -         -         -         10       -     -           -        global_route.rst
 groute-4   global route   -0.11     -0.38     +0.03     0        -     1,467,821   -        global_route.rst
+route-1    detailed route -         -         -         -        0     -           -        route.rst
+route-2    detailed route -0.95     -285.5    -0.09     -        0     1,467,821   66,552   first_pass.rst
 ========== ============== ========= ========= ========= ======== ===== =========== ======== ===========
 
 Runs up to groute-2 used N_TRIG = 8; synth-2 and later runs use N_TRIG = 4, the committed value, and
 place-3 is the placement that CI builds. stitch-3 to groute-4 are the back end of commit ``9ec4f30`` on
-that placement; cts-3 to cts-7 were trials of the tree stage, recorded in clock_tree.rst without rows. The synthesis rows count logic cells without ABC's buffers. Placement slack uses ideal clocks, and its hold
+that placement, and route-2 is timed by sign-off with extracted parasitics at the slow corner (hold at
+the slow corner, its worst); the DRC column is the router's count. cts-3 to cts-7 were trials of the tree stage, recorded in clock_tree.rst without rows. The synthesis rows count logic cells without ABC's buffers. Placement slack uses ideal clocks, and its hold
 figure is a guide only, since the tree is not built.
 
 The stitch-1 slack is a scan input crossing that the SDC then bounded. stitch-2 is the final script and

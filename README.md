@@ -7,59 +7,77 @@ eight MISR signatures per window in a ninth SRAM, and drains trace, dictionary a
 a 16-bit valid/ready port in rd_clk. The core runs at 115 MHz. The chip is one flat level, `trc_chip`, so
 flat timing is what sign-off times.
 
-![Placed trc_chip](doc/images/placed.png)
+![Routed trc_chip](doc/images/routed.png)
 
-The picture is the placed design of run place-2 (N_TRIG = 8): dictionary ways in the south-west around their lookup
-channel, trace banks and the signature RAM in a column on the east side.
+The picture is the routed design of run route-1: dictionary ways in the south-west around their lookup
+channel, trace banks and the signature RAM in a column on the east side, the pad ring around the core.
 
 ## Status
 
-The design is not signed off. The trial netlist is complete: specification, models, RTL, bench, constraints
-and the flow through placement, which CI rebuilds. Beyond placement the flow has scan stitching, clock trees,
-repair and global route as scripted stages; detailed routing, GDS and the whole sign-off run are open, and
-so is RTL freeze. The design is flat, so flat timing is what sign-off times.
+The design is not signed off. The first full pass has run: placement, scan stitching, clock trees,
+repair, global and detailed routing and the GDS, on the committed RTL (N_TRIG = 4). Its misses are listed
+below and in `signoff/pending`. RTL freeze is not declared yet, because the bench profile calls for one
+more RTL change (one clock gate per dictionary set in place of two), and the core outline is fixed with
+it. The design is flat, so flat timing is what sign-off times.
 
-Figures come from commit `4f318e4`. Placement figures are run place-3 (N_TRIG = 4, the committed value),
-the rest of the back end is runs stitch-1 to groute-2 on the N_TRIG = 8 netlist of commit `80f98b6`'s RTL
-(`runs/runs.rst`). The bench figure is from `signoff run --only bench` on the same tree.
+Figures come from commit `9ec4f30` (scripts and RTL) unless a row says otherwise; the runs are listed in
+`runs/runs.rst`. Sign-off figures are from `signoff run` on the routed database before its antenna repair
+(`build/flow/routed.odb`, run route-2), in two parts: timing and layout checks, and gatesim, rtl, power
+and IR. The clock, utilization and hold-cell figures are our target check's (`make check-targets`) on the
+same routed database with parasitics extracted by OpenRCX.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.695 ns met | -0.06 ns placed, ideal clocks; -0.11 ns after the tree and repair; -1.40 ns at global route | open |
-| Hold at the fast corner | met | +0.04 ns after repair; -0.93 ns at global route | open |
-| Shift mode | met | setup +1.61 ns, hold +0.05 ns after repair | not routed |
+| Core clock, setup at the slow corner | met at 8.695 ns | -0.14 ns after repair, -0.11 ns at global route, -0.95 ns routed and extracted (1,741 endpoints) | missed |
+| Hold at slow, typical and fast | met | -0.09, -0.05 and -0.06 ns routed (6, 6 and 22 endpoints) | missed |
+| Shift mode | met | setup +2.29 ns; hold +0.05 ns slow, -0.017 ns fast (8 endpoints) | hold missed |
 | Throughput | 100 M vectors/s without loss | `FIGURE sustained_mvps 100` | met in RTL simulation |
 | F to TOK latency | 5 core cycles | 5, asserted in `trc_core` | met in RTL simulation |
-| Utilization | 52% | 51.15% placed | met at placement (within one point) |
-| Signal layers | Metal1 to Metal5 | global route on Metal1 to Metal5, no overflow | open until detailed route |
-| core_clk insertion from the pad | 3.5 ns | 3.89 ns slow, 2.45 ns fast | missed |
-| Skew, unplanned core_clk sinks | 0.6 ns | 1.15 ns slow, 0.91 ns fast | missed |
-| Skew, probe_clk and rd_clk | 0.5 ns | 0.41 and 0.41 ns slow, 0.18 and 0.42 ns fast | met after the tree |
-| Offsets within 150 ps of plan | dict_read -0.35, dict_write -0.20, store -0.30 ns | -0.48/-0.24, -0.29/-0.12, -0.60/-0.23 ns (slow/fast) | store missed at slow |
-| Hold and delay cells | under 8% of cell area | 1.39% | met after repair |
-| Static IR drop | 3% per rail | not run | open |
-| Cells | about 31,000; limit 62,000 | 40,612 logic cells at N_TRIG 4 | 31% over the estimate, see the specification's Size section |
+| Utilization | 52% | 58.2% routed (1.468 mm2 of cells, 1.353 mm2 of macros, 4.850 mm2 of core) | missed, outline not yet fixed |
+| Signal layers | Metal1 to Metal5 | signal wires on Metal2 to Metal5, 0 router violations | met |
+| core_clk insertion from the pad | 3.5 ns | 2.68 ns slow, 1.33 ns fast | met |
+| Skew, unplanned core_clk sinks | 0.6 ns | 0.64 ns slow, 0.37 ns fast | missed at slow |
+| Skew, probe_clk and rd_clk | 0.5 ns | probe_clk 0.57 / 0.26 ns, rd_clk 0.20 / 0.25 ns (slow / fast) | probe_clk missed at slow |
+| Offsets within 150 ps of plan | dict_read -0.35, dict_write -0.20, store -0.30 ns | -0.66 to -0.52 / -0.28 to -0.17, -0.47 to -0.26 / -0.17 to -0.03, -0.54 to -0.36 / -0.23 to -0.08 ns (slow / fast) | missed |
+| Hold and delay cells | under 8% of cell area | 0.82% | met |
+| Static IR drop | 3% per rail, fed from the pads | 0.53% (6.3 mV) at 60.7 mW of workload power | met |
+| Cells | about 31,000; limit 62,000 | 48,207 synthesized, 40,692 logic cells | 31% over the estimate, see the specification's Size section |
+| Bench run time | under 40 s for all runs | 28 s on a quiet machine, 41 s in CI | missed with load |
 
-Checks that pass on this commit: `signoff run --only lock,design,bench,coverage,mutants` (all eleven bench
-runs; coverage of lines and branches at 90% or more; mutants within both bars), the early sign-off on the
-placed database (SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passing in both modes), the
-floorplan check, the scan chain check on the stitched database, the reference model's 47 tests and both
-Murphi models. Not run yet: gate-level simulation, equivalence, crossings, the scan shift simulation, the
-four-state reset simulation, power, IR drop, DRC, LVS and the whole `make signoff`.
+Checks that pass: lock, design, bench, coverage (99.8% of lines, 97.9% of branches), mutants (27 of 30 and
+17 of 20), size, gatesim on the synthesized and routed netlists, rtl, equiv, structure, crossings,
+placement, macros, grid, parasitics, corners, constrained, exceptions, power and IR, and in CI the early
+sign-off on the placed database. Our own checks: the floorplan check, the scan chain check, the scan shift
+simulation through all twelve chains of the routed netlist, and the four-state reset simulation, each
+seen to fail on its fault. The antenna repair of the route stage leaves 0 violations by `check_antennas`
+on `build/flow/final.odb`.
 
-Known misses and weaknesses:
+Failing sign-off checks of the first full pass, each in `signoff/pending`:
 
-- The bench runs take about 60 s together against a budget of 40 s, which slows mutants and gate-level
-  runs. Every run but the workload and no_stall drains on a 9.1 ns rd_clk (down from 110 s at 20 ns); the
-  rest is the dictionary drain of 4,096 beats in every capture and the 1,178 clock gates.
-- Six mutants survive (`runs/mutants.rst`). Four cannot change an output; two show only in scan shift and
-  wait for the scan shift simulation.
-- The core_clk tree misses skew and insertion because every clock gate gets its own subtree
-  (`runs/clock_tree.rst`).
-- The core's `scan_out` is a constant in the RTL, so synthesis folds the test-mode mux and the stitch stage
-  rebuilds it; the RTL needs a real scan output port before equivalence can pass.
+- slack: setup -0.95 ns at the slow corner, worst from the L2 bypass register to way 0's B_MEN, and small
+  hold misses on SRAM data inputs at every corner. Repair ran on estimated parasitics only; a post-route
+  repair on extracted parasitics is the next stage to write.
+- electrical: 52 slew and 39 capacitance misses at the slow corner on long repair-buffer nets.
+- clocks: four rd_clk pins with 184 ps of slew at typical against 150 ps.
+- sdc: the routed run counted port budgets from the registers' mean clock arrival. Sign-off holds pad
+  ports to the clock at the pin, and the SDC now does so; the next pass repairs against it.
+- antenna: 45 nets before the repair; the repaired database is not judged yet.
+- routing: the bond pads' TopMetal2 port shapes count as nets above Metal5. No signal wire lies above
+  Metal5; the locked limit counts pad ports, which the requirement does not.
+- drc and lvs: the GDS stage (stream, seal ring, own fill) exists, but its run on the repaired database
+  had not ended when these figures were taken.
+
+Known weaknesses:
+
+- The macro branches' offsets shrink about three times from the slow to the fast corner, while the tree
+  shrinks 1.76 times, so no single aim holds both corners (`runs/clock_tree.rst`).
+- RTL freeze waits for one change: one clock gate per dictionary set in place of two. On a scratch copy it
+  took the bench from 41 to 24 s, and it meets the plan's rule of eight or more flops a gate. The core
+  outline is fixed with it; at the routed cell area the core must grow to about 2,100 x 2,585 um for 52%.
+- Six mutants survive (`runs/mutants.rst`): four cannot change an output, and two act only in scan shift.
 - The cell count is 31% above the estimate (specification, Size).
 
+## Layout of the repository
 ## Layout of the repository
 
 | Folder | Contents |
@@ -85,7 +103,11 @@ command, which is the project's sign-off. `make model` also needs Debian's `rumu
 | `make synth` | ORFS synthesis to `build/flow/synth.v` |
 | `make place` | floorplan, pad ring, macros, scan flops, power grid, global and detailed placement |
 | `make place-check` | holds the placed database to the floorplan and scan targets |
-| `make stitch`, `clock-tree`, `repair`, `shift-hold`, `global-route` | the stages after placement, each from the previous database |
+| `make stitch`, `clock-tree`, `repair`, `shift-hold`, `global-route`, `route` | the stages after placement, each from the previous database |
+| `make gds` | streams the routed design with the kit's cells and macros, adds the seal ring and fill |
+| `make signoff` | the whole chip to GDS, `signoff run` on every check, and our own checks |
+| `make check-targets` | the targets that sign-off does not measure, on the routed database |
+| `make scan-shift`, `reset-sim` | scan shift simulation of every chain, four-state reset simulation |
 | `make place-groups` | worst placed path of each timing group |
 | `make bench` | all bench runs in Verilator |
 | `make model-test` | reference model tests |
@@ -93,7 +115,9 @@ command, which is the project's sign-off. `make model` also needs Debian's `rumu
 | `make ci` | what CI runs |
 
 The test command that CI runs is `make ci`: the reference model tests, `signoff run signoff/trc_chip.toml
---only lock,design,bench`, the flow through placement, the floorplan check and the early sign-off on the
-placed database.
+--only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and the early
+sign-off on the placed database. The own checks with a fault target (`place-check-fault`,
+`scan-check-fault`, `check-targets-fault`, `scan-shift-fault`, `reset-sim-fault`, `gds-check-fault`) pass
+only when the check fails on a planted fault.
 
 `build/` holds every result and is not part of the repository.
