@@ -70,7 +70,9 @@ What failed or went unchecked
 
 - No repair ran on extracted parasitics. A post-route stage that reads the sign-off SPEF, repairs setup,
   hold and design rules, and routes the changed nets incrementally is the next stage to write.
-- DRC and LVS were not run on this pass. The GDS stage ran on development inputs only.
+- DRC and LVS were not run on this pass. The GDS stage built the filled GDS of the repaired database in
+  13 minutes (stream 18 s, seal ring 11 s, fill 12 minutes on 8 threads); its first run lost the result
+  because KLayout found no format for a ``.partial`` file name.
 - The scan shift simulation passed on the routed netlist (all twelve chains), and the four-state reset
   simulation on the RTL. The target check on the routed database with extracted parasitics gave core_clk
   skew 0.64 / 0.37 ns, probe_clk 0.57 / 0.26 ns and rd_clk 0.20 / 0.25 ns (slow / fast), insertion

@@ -64,8 +64,8 @@ Failing sign-off checks of the first full pass, each in `signoff/pending`:
 - antenna: 45 nets before the repair; the repaired database is not judged yet.
 - routing: the bond pads' TopMetal2 port shapes count as nets above Metal5. No signal wire lies above
   Metal5; the locked limit counts pad ports, which the requirement does not.
-- drc and lvs: the GDS stage (stream, seal ring, own fill) exists, but its run on the repaired database
-  had not ended when these figures were taken.
+- drc and lvs: the GDS stage (stream, seal ring, own fill) built `build/flow/final.gds` from the repaired
+  database in 13 minutes, most of it in the fill, too late for the kit's decks to run in this session.
 
 Known weaknesses:
 
