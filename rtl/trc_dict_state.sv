@@ -25,52 +25,36 @@ module trc_dict_state (
   logic [3:0][10:0]   group_state;
 
   // BROADCAST UPDATE
-  // Every set that is clocked during a clear takes the cleared value, so the update needs no per-set logic.
+  // Every set that is clocked during a clear takes the cleared value, so the update needs little per-set logic.
   assign kept_in = arm_clear ? 7'd0 : {write_state[10:8], write_state[3:0]};
   assign fresh_in = (arm_clear | fresh_clear) ? 4'd0 : write_state[7:4];
 
   // SETS
-  // Each set has two clock gates. A segment opening clocks only the fresh bits of every set, so the
-  // valid and PLRU bits need no hold multiplexer.
+  // One clock gate serves the eleven flops of a set. A segment opening clocks every set, so the valid and
+  // PLRU bits of a set that L2 does not write reload their own value.
   for (genvar s = 0; s < 512; s++) begin : g_set
     logic        select;
-    logic        kept_enable;
-    logic        fresh_enable;
-    logic        kept_clk;
-    logic        fresh_clk;
+    logic        set_enable;
+    logic        set_clk;
     logic [6:0]  kept;
     logic [3:0]  fresh;
 
     assign select = write_enable & (write_set == 9'(s));
-    assign kept_enable = select | arm_clear;
-    assign fresh_enable = kept_enable | fresh_clear;
+    assign set_enable = select | arm_clear | fresh_clear;
 
-    trc_clock_gate u_kept_gate (
+    trc_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (kept_enable),
+      .enable      (set_enable),
       .test_enable (scan_en),
-      .gated_clk   (kept_clk)
+      .gated_clk   (set_clk)
     );
 
-    trc_clock_gate u_fresh_gate (
-      .clk         (core_clk),
-      .enable      (fresh_enable),
-      .test_enable (scan_en),
-      .gated_clk   (fresh_clk)
-    );
-
-    always_ff @(posedge kept_clk or negedge core_rst_n) begin
+    always_ff @(posedge set_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         kept <= '0;
-      end else begin
-        kept <= kept_in;
-      end
-    end
-
-    always_ff @(posedge fresh_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
         fresh <= '0;
       end else begin
+        kept <= (select | arm_clear) ? kept_in : kept;
         fresh <= fresh_in;
       end
     end

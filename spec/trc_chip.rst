@@ -427,20 +427,24 @@ N_TRIG is the area parameter. It was set after the first full synthesis to bring
 estimate of 31,000. The counts are of logic cells in the ORFS netlist at the slow corner, without ABC's
 buffers, pads and macros.
 
-====== =========== ======= =============
-N_TRIG Logic cells Flops   Clock gates
-====== =========== ======= =============
-8      42,423      11,894  1,194
-4      40,612      11,506  1,178
-====== =========== ======= =============
+====== ======================== =========== ======= =============
+N_TRIG State array gating       Logic cells Flops   Clock gates
+====== ======================== =========== ======= =============
+8      two gates a set          42,423      11,894  1,194
+4      two gates a set          40,612      11,506  1,178
+4      one gate a set           47,623      11,506  666
+====== ======================== =========== ======= =============
 
-We use N_TRIG = 4, the nearest to the estimate within the accepted range of 4 to 12. The design is still about
-9,600 cells (31%) above the estimate, and neither padding nor cutting function is done to close the gap. The
+We use N_TRIG = 4, the nearest to the estimate within the accepted range of 4 to 12. The design is about
+16,600 cells (54%) above the estimate, and neither padding nor cutting function is done to close the gap. The
 estimate counted about 28,000 cells before the tree and repair, and these parts of the function exceed it:
 
-- The dictionary's state array holds 512 x 11 flops (valid, fresh and PLRU bits) with two clock gates a set,
-  and its pre-read and update add a 512-way multiplexer and decoder, about 15,500 cells in all against
-  15,000 planned for the whole dictionary unit.
+- The dictionary's state array holds 512 x 11 flops (valid, fresh and PLRU bits) behind one clock gate a
+  set, and its pre-read and update add a 512-way multiplexer and decoder. A segment opening clocks every
+  set to clear its fresh bits, so the seven valid and PLRU flops of each set carry a hold multiplexer,
+  about 7,000 cells in all. Two gates a set, one of them for the fresh bits alone, needed no multiplexer,
+  but each gate then served four or seven flops, under the eight that the gating rule asks for, and the
+  1,024 gate models took two thirds of the testbench's simulation time.
 - The probe receiver holds 32 entries of 36 bits, since each entry carries its start, end and lost marks,
   and the packet queue holds 32 words, about 5,500 cells against 3,000.
 - The register unit holds the 32-beat response buffer and the comparator registers, about 3,300 cells
