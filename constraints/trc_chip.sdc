@@ -36,6 +36,12 @@ create_clock -name rd_clk -period $rd_period [get_ports rd_clk]
 set_clock_uncertainty -setup 0.50 [get_clocks rd_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks rd_clk]
 
+# PROPAGATED CLOCKS
+# The flow sets clock_tree_built once the tree stands; from then on every clock is timed through it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # CASE ANALYSIS
 # Functional mode: test_mode low selects the synchronized resets and the core's readout data, scan_en low
 # selects the functional flop inputs.

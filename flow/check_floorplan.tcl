@@ -60,9 +60,10 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict utilization [expr {abs($utilization - $target_utilization) <= 1.0}] \
-  [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2, target %.1f%%)" \
-  $utilization $cell_area $macro_area $core_area $target_utilization]
+lassign $placed_utilization_band band_low band_high
+verdict utilization [expr {$utilization >= $band_low && $utilization <= $band_high}] \
+  [format "%.2f%% placed (cells %.0f um2, macros %.0f um2, core %.0f um2, band %.1f%% to %.1f%% for %.1f%% routed)" \
+  $utilization $cell_area $macro_area $core_area $band_low $band_high $target_utilization]
 verdict placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
 # MACROS

@@ -17,9 +17,9 @@ set offset_tolerance 0.150
 set hold_share_limit 8.0
 # Offsets in ns against the mean arrival at the core_clk registers, negative meaning earlier.
 set offset_groups {
-  dict_read {-0.35 {way0 A_CLK way1 A_CLK way2 A_CLK way3 A_CLK}}
-  dict_write {-0.20 {way0 B_CLK way1 B_CLK way2 B_CLK way3 B_CLK}}
-  store {-0.30 {bank0 A_CLK bank1 A_CLK bank2 A_CLK bank3 A_CLK signature A_CLK}}
+  dict_read {-0.15 {way0 A_CLK way1 A_CLK way2 A_CLK way3 A_CLK}}
+  dict_write {-0.10 {way0 B_CLK way1 B_CLK way2 B_CLK way3 B_CLK}}
+  store {-0.15 {bank0 A_CLK bank1 A_CLK bank2 A_CLK bank3 A_CLK signature A_CLK}}
 }
 
 proc verdict {name figure limit passed} {
@@ -168,31 +168,22 @@ foreach net [$block getNets] {
     incr routed_nets
   }
 }
-source $platform_dir/setRC.tcl
+set_corner_rc
 set timing_problem ""
 if {$routed_nets == 0} {
   estimate_parasitics -placement
   puts "Parasitics: estimated from placement, no net is routed"
 } elseif {$open_nets == 0} {
-  set extraction_rules $platform_dir/rcx_patterns.rules
   set spef build/targets/[file rootname [file tail $database]].spef
   file mkdir [file dirname $spef]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $spef
-  # A SPEF read without a corner reaches the first corner alone, and the fast corner's latencies then come
-  # out about 5% short of a session that loads the fast corner only.
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-  puts "Parasitics: extracted from $routed_nets routed nets with [file tail $extraction_rules] at both corners"
+  extract_routes $spef
+  puts "Parasitics: extracted from $routed_nets routed nets with [file tail $extraction_rules], scaled for each corner"
 } else {
   set timing_problem "$open_nets of [expr {$routed_nets + $open_nets}] cell nets have no wires"
   puts "Parasitics: none, $timing_problem"
 }
 
 # CLOCKS
-# Port delays count from the mean register arrival, so the constraints are read after the parasitics.
 set ::clock_tree_built 1
 set ::env(TRC_MODE) func
 if {$timing_problem eq "" && [catch {read_sdc constraints/trc_chip.sdc} message]} {

@@ -7,15 +7,13 @@ set roles [macro_roles $block]
 # MACRO CLOCK GROUPS
 # Offsets are in ns against the mean arrival at the core_clk registers, negative meaning earlier.
 set clock_groups {
-  dict_read {-0.35 {way0 A_CLK way1 A_CLK way2 A_CLK way3 A_CLK}}
-  dict_write {-0.20 {way0 B_CLK way1 B_CLK way2 B_CLK way3 B_CLK}}
-  store {-0.30 {bank0 A_CLK bank1 A_CLK bank2 A_CLK bank3 A_CLK signature A_CLK}}
+  dict_read {-0.15 {way0 A_CLK way1 A_CLK way2 A_CLK way3 A_CLK}}
+  dict_write {-0.10 {way0 B_CLK way1 B_CLK way2 B_CLK way3 B_CLK}}
+  store {-0.15 {bank0 A_CLK bank1 A_CLK bank2 A_CLK bank3 A_CLK signature A_CLK}}
 }
-# Aims at the slow corner. Buffers scale by about 1.85 from the slow to the fast corner, like the tree's
-# mean, so an aim of 1.3 times the plan puts both corners about equally far from it. The store branch
-# runs along the macro column and keeps more wire, which does not scale, so it aims at the early edge
-# of its window.
-set slow_aims {dict_read -0.455 dict_write -0.26 store -0.44}
+# Aims at the slow corner. A branch of buffers and wire keeps 0.33 to 0.45 of its slow-corner offset at
+# the fast corner, so each aim lies where both corners fall within 150 ps of the plan.
+set slow_aims {dict_read -0.20 dict_write -0.14 store -0.20}
 
 proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -160,12 +158,12 @@ foreach inst [$block getInsts] {
 puts "Leaf buffers swapped for sg13g2_buf_4: $leaves"
 
 # Latency in ns of one clock pin at each corner.
-proc pin_latency {iterm} {
+proc pin_latency {iterm {clock core_clk}} {
   sta::worst_slack_cmd max
   set pin [sta_pin $iterm]
   set latencies [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   set found {}
-  dict for {corner seconds} [dict get $latencies core_clk] {
+  dict for {corner seconds} [dict get $latencies $clock] {
     dict set found $corner [expr {$seconds * 1e9}]
   }
   return $found
@@ -229,10 +227,10 @@ proc registers_below {net} {
   return $found
 }
 
-proc mean_latency {iterms corner} {
+proc mean_latency {iterms corner {clock core_clk}} {
   set total 0.0
   foreach iterm $iterms {
-    set total [expr {$total + [dict get [pin_latency $iterm] $corner]}]
+    set total [expr {$total + [dict get [pin_latency $iterm $clock] $corner]}]
   }
   return [expr {$total / [llength $iterms]}]
 }
@@ -276,28 +274,35 @@ proc move_to_tap {iterm net} {
 
 # UNGATED REGISTERS
 # The registers without a gate hang on a tree of their own, which lacks the gate's delay. Buffers go in
-# front of that tree's root until its registers' mean reaches the gated mean.
-estimate_parasitics -placement
-set means [register_mean core_clk]
-set target [dict get $means slow]
-set register_root [$block findInst clkbuf_regs_0_core_clk]
-if {$register_root eq "NULL"} {
-  error "no root buffer of the core_clk register tree"
-}
-set ungated [registers_below [[$register_root findITerm X] getNet]]
-for {set count 0} {$count < 4} {incr count} {
-  set early [expr {$target - [mean_latency $ungated slow]}]
-  puts [format "Ungated core_clk registers: %d, %.3f ns before the mean" [llength $ungated] $early]
-  if {$early < 0.10} {
-    break
-  }
-  set root_input [$register_root findITerm A]
-  lassign [$root_input getAvgXY] found rx ry
-  set delay_cell [expr {$early > 0.25 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
-  insert_buffer -buffer_cell $delay_cell -load_pins [sta_pin $root_input] \
-    -location [list [expr {$rx / 1000.0}] [expr {$ry / 1000.0}]] -buffer_name clock_register_delay_buffer \
-    -net_name clock_register_delay_net
+# front of that tree's root until its registers' mean reaches the gated mean. probe_clk's input registers
+# and pointers are such a tree too.
+foreach clock {core_clk probe_clk} {
   estimate_parasitics -placement
+  set target [dict get [register_mean $clock] slow]
+  set register_root NULL
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_regs_*_$clock [$inst getName]]} {
+      set register_root $inst
+    }
+  }
+  if {$register_root eq "NULL"} {
+    error "no root buffer of the $clock register tree"
+  }
+  set ungated [registers_below [[$register_root findITerm X] getNet]]
+  for {set count 0} {$count < 4} {incr count} {
+    set early [expr {$target - [mean_latency $ungated slow $clock]}]
+    puts [format "Ungated %s registers: %d, %.3f ns before the mean" $clock [llength $ungated] $early]
+    if {$early < 0.10} {
+      break
+    }
+    set root_input [$register_root findITerm A]
+    lassign [$root_input getAvgXY] found rx ry
+    set delay_cell [expr {$early > 0.25 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+    insert_buffer -buffer_cell $delay_cell -load_pins [sta_pin $root_input] \
+      -location [list [expr {$rx / 1000.0}] [expr {$ry / 1000.0}]] -buffer_name clock_register_delay_buffer \
+      -net_name clock_register_delay_net
+    estimate_parasitics -placement
+  }
 }
 
 estimate_parasitics -placement

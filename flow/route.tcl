@@ -34,9 +34,7 @@ while {[check_antennas -report_file $flow_build/reports/antenna_route.rpt] > 0 &
   incr antenna_rounds
 }
 
-write_db $flow_build/final.odb
-write_def $flow_build/final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_antennanp bondpad_70x70} $flow_build/final.v
+write_db $flow_build/antenna.odb
 
 # REPORTS
 estimate_parasitics -global_routing

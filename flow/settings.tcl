@@ -12,9 +12,12 @@ if {[info exists ::env(FLOW_THREADS)]} {
 # FLOORPLAN
 # Core origin on the CoreSite grid (0.48 x 3.78) and on the Metal2 and Metal3 tracks.
 set die_width 2860.0
-set die_height 3066.0
-set core_box {379.68 378.00 2479.68 2687.58}
+set die_height 3402.0
+set core_box {379.68 378.00 2479.68 3024.00}
 set target_utilization 52.0
+# The clock tree, the gate clones and repair added 340,000 um2 (six points) between placement and the
+# routed design of the first pass, so the placed design is held to a band below the routed target.
+set placed_utilization_band {43.0 49.0}
 
 # PAD RING
 set pad_ring_offset 140

@@ -10,7 +10,7 @@ ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
 	NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(FLOW_RTL))"
 
-.PHONY: synth floorplan place place-check stitch clock-tree repair shift-hold global-route route
+.PHONY: synth floorplan place place-check stitch clock-tree repair shift-hold global-route route eco
 
 synth: $(FLOW_BUILD)/synth.v
 
@@ -31,7 +31,9 @@ shift-hold: $(FLOW_BUILD)/shift_hold.odb
 
 global-route: $(FLOW_BUILD)/global_route.odb
 
-route: $(FLOW_BUILD)/final.odb
+route: $(FLOW_BUILD)/antenna.odb
+
+eco: $(FLOW_BUILD)/final.odb
 
 $(FLOW_BUILD)/logs:
 	mkdir -p $@
@@ -80,8 +82,12 @@ $(FLOW_BUILD)/shift_hold.odb: $(FLOW_BUILD)/repair.odb flow/shift_hold.tcl $(FLO
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/shift_hold.odb flow/global_route.tcl $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/global_route.log flow/global_route.tcl
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl flow/picture.py $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
+$(FLOW_BUILD)/antenna.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/route.log flow/route.tcl
+
+# POST-ROUTE REPAIR
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/antenna.odb flow/eco.tcl flow/picture.py $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/eco.log flow/eco.tcl
 	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/final.def doc/images/routed.png
 
 # The check must fail on a database with known faults.

@@ -151,37 +151,40 @@ register tree of their own, which gets delay buffers at its root until its mean 
 
 The macro clock pins have their own early branches, tapped from the core_clk tree after it is built. An
 offset is the pins' latency minus the mean latency of the core_clk registers, negative meaning earlier.
-We keep the planned offsets, for these reasons from the placed paths:
 
-- dict_read, -0.35 ns. The read of a way ends in ``rdata_q`` within the same period, and the address comes
-  from the L0 register at the mean. An earlier A_CLK gives the read its time and keeps the address hold.
-- dict_write, -0.20 ns. Port B takes its write enable from the L2 decision, which placement left 0.16 ns
-  short with ideal clocks, so the write offset stays the smaller one.
-- store, -0.30 ns. With ideal clocks the data input of trace bank 0 missed hold by 0.27 ns at the fast
-  corner, and the drain read capture gains from an early clock. The packer's write enables pay for it.
+The plan's first guesses (-0.35, -0.20 and -0.30 ns) could not be held at both corners. In the first full
+pass the branches kept only 0.2 to 0.45 of their slow-corner offset at the fast corner, because the
+registers' mean includes the clock gates, whose delay falls with the corner faster than that of buffers and
+wire. An offset p is held within 150 ps at both corners only if the slow-corner offset s and r times s, for
+r from 0.2 to 0.45, all lie within 150 ps of p. For p of -0.15 ns or less in size, that is every s from
+p - 0.15 ns to 0, a window of 150 to 250 ps. For a larger p the window narrows, to nothing at p = -0.35 ns.
+We therefore fixed the offsets from the first full pass, as follows:
 
-Each offset must be within 150 ps of plan at the slow and the fast corner. The branches are buffers and
-wire, and we expect them to shrink from the slow to the fast corner as the tree's mean does, by about
-1.85. The flow therefore aims at the slow corner at about 1.3 times the plan, which leaves both corners
-equally far from it:
+- dict_read, -0.15 ns. Read capture into ``rdata_q`` had 1.74 ns of setup slack at the slow corner with
+  A_CLK 0.5 ns early, so the read needs little of the offset. A small early clock still gives the read
+  margin and eases the hold of the L0 address at the ports' A side.
+- dict_write, -0.10 ns. The worst setup path of the first pass ran from the L2 decision to B_MEN and B_WEN
+  (-0.95 ns with B_CLK 0.33 ns early), and every picosecond of the offset comes off that path. The data
+  inputs of port B missed hold by up to 0.09 ns, which delay cells on B_DIN repair, since those inputs have
+  several nanoseconds of setup slack.
+- store, -0.15 ns. The drain's read capture gains from an early clock, and so does the hold of the banks'
+  data inputs, which missed by up to 0.06 ns at the fast corner. The packer's write enables pay for it.
 
-=========== ======= ================= ===========================
-Group       Plan    Slow-corner aim   Pins
-=========== ======= ================= ===========================
-dict_read   -0.35   -0.455            A_CLK of the four ways
-dict_write  -0.20   -0.26             B_CLK of the four ways
-store       -0.30   -0.44             A_CLK of the four trace banks and the signature RAM
-=========== ======= ================= ===========================
-
-The store branch runs along the macro column and keeps more wire, which does not scale with the corner,
-so it aims at the early edge of its window. The branches built so far shrink by 2 to 2.6 times, so their
-fast-corner offsets come out smaller than these aims assume.
+=========== ======= ================= ================== ===========================================
+Group       Plan    Slow-corner aim   Fast corner, 0.2   Pins
+                                      to 0.45 of aim
+=========== ======= ================= ================== ===========================================
+dict_read   -0.15   -0.20             -0.04 to -0.09     A_CLK of the four ways
+dict_write  -0.10   -0.14             -0.03 to -0.06     B_CLK of the four ways
+store       -0.15   -0.20             -0.04 to -0.09     A_CLK of the four trace banks and the signature RAM
+=========== ======= ================= ================== ===========================================
 
 Floorplan
 =========
 
-The die is set by the pads in width and by utilization in height. Placement utilization is counted as
-standard-cell area (no fill or decap) plus macro area over core area, and is held at 52% within one point.
+The die is set by the pads in width and by utilization in height. Utilization is counted as standard-cell
+area (no fill or decap) plus macro area over core area, and the routed design is held at 52% within one
+point.
 
 Areas
 -----
@@ -189,17 +192,16 @@ Areas
 ================================================ ============ ==============
 Item                                             Cells        Area (um2)
 ================================================ ============ ==============
-Synthesized logic, without ABC's buffers         42,423       877,418
-Tie cells, one for each tied macro pin           6,216        45,116
-Scan flops replacing 11,894 flops                (11,894)     +172,643
-Placed standard cells after repair               57,314       1,173,392
+First placement, N_TRIG = 8, two gates a set     57,314       1,173,392
+First full pass, placed (N_TRIG = 4)             55,070       1,127,597
+First full pass, routed                          66,552       1,467,821
+Frozen RTL, placed                               -            1,180,737
 Four RM_IHPSG13_2P_512x32 (685.49 x 219.77 um)   4            602,601
 Five RM_IHPSG13_1P_512x64 (784.48 x 191.34 um)   5            750,511
 ================================================ ============ ==============
 
-The placed standard-cell area is 1.17 mm2, against 0.7 mm2 in the plan, because the RTL has 11,894 flops
-and 1,194 clock gates where the plan counted about 28,000 cells in all. The core therefore grows in height
-and the die with it.
+The placed standard-cell area is 1.18 mm2, against 0.7 mm2 in the plan, because the RTL has 11,506 flops
+where the plan counted about 28,000 cells in all. The core therefore grows in height and the die with it.
 
 Die and core
 ------------
@@ -210,11 +212,16 @@ Die and core
   so the die is at least 2,216 + 2 x 320 = 2,856 um wide. We take 2,860 um.
 - A 60 um gap between the pad cells and the core holds the TopMetal1/TopMetal2 supply ring (two 10 um
   rails, 3 um apart, 6 um from the core), which leaves a core 2,100 um wide.
-- The first placement of the full RTL gave 1,167,349 um2 of standard cells. The core area for 52% is then
-  (1,167,349 + 1,353,113) / 0.52 = 4,847,000 um2, which is 2,308 um of height, or 611 rows of 3.78 um
-  (2,309.58 um).
-- The die is then 2,860 x 3,066 um and the core runs from (379.68, 378.00) to (2,479.68, 2,687.58) um, on
-  the site grid. The latest placement gives 52.09%.
+- The outline is fixed at RTL freeze for 52% in the routed design. The first full pass took the standard
+  cells from 1,127,597 um2 placed to 1,467,821 um2 routed, about 340,000 um2 for the tree, the gate
+  clones, repair and hold cells. The frozen RTL places 1,180,737 um2, so with the same growth and about
+  15,000 um2 of post-route repair the routed design holds about 1,535,000 um2.
+- The core area for 52% is then (1,535,000 + 1,353,113) / 0.52 = 5,554,000 um2, which is 2,645 um of
+  height, or 700 rows of 3.78 um (2,646.00 um). One point of utilization is 55,600 um2 of cells, so the
+  routed area may land anywhere from 1,480,000 to 1,591,000 um2.
+- The die is then 2,860 x 3,402 um and the core runs from (379.68, 378.00) to (2,479.68, 3,024.00) um, on
+  the site grid. The placed design fills 45.60% of it, and the floorplan check holds placement within
+  43% to 49%.
 
 Pad ring
 --------
@@ -227,8 +234,8 @@ Edge   Slots   Slot pitch  Pad gap    Pads   Spare length
 ====== ======= =========== ========== ====== ============
 north  27      82 um       2 um       27     60 um
 south  27      82 um       2 um       12     1,260 um
-east   25      97 um       17 um      23     586 um
-west   25      97 um       17 um      20     826 um
+east   25      110 um      30 um      23     922 um
+west   25      110 um      30 um      20     1,162 um
 ====== ======= =========== ========== ====== ============
 
 Slots run west to east on the north and south edges and south to north on the east and west edges, from 0.
