@@ -60,10 +60,25 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-lassign $placed_utilization_band band_low band_high
+# A routed database is held to the target itself, a placed one to the band below it.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set band_low [expr {$target_utilization - 1.0}]
+  set band_high [expr {$target_utilization + 1.0}]
+  set stage routed
+} else {
+  lassign $placed_utilization_band band_low band_high
+  set stage placed
+}
 verdict utilization [expr {$utilization >= $band_low && $utilization <= $band_high}] \
-  [format "%.2f%% placed (cells %.0f um2, macros %.0f um2, core %.0f um2, band %.1f%% to %.1f%% for %.1f%% routed)" \
-  $utilization $cell_area $macro_area $core_area $band_low $band_high $target_utilization]
+  [format "%.2f%% %s (cells %.0f um2, macros %.0f um2, core %.0f um2, band %.1f%% to %.1f%%, %.1f%% routed)" \
+  $utilization $stage $cell_area $macro_area $core_area $band_low $band_high $target_utilization]
 verdict placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
 # MACROS

@@ -77,3 +77,60 @@ A rehearsal of the CI run with N_TRIG = 4 and the bench of commit ``80f98b6`` ca
 Open: mutants 13 and 102 act only in scan shift. The scan shift simulation of the stitched netlist now
 exists (``make scan-shift``), but the mutant check runs the RTL bench, where no chain exists, so they
 survive there. Mutant 90 has no test.
+
+Mutation run on the frozen RTL
+==============================
+
+One clock gate per dictionary set changed the state array's RTL, and with it the draw. We ran
+``signoff run signoff/trc_chip.toml --only lock,design,bench,coverage,mutants`` on commit ``d296596``
+while the flow ran beside it. It passed every check in 308 s of mutation time::
+
+   PASS  bench        16 of 16 items passed, 50 s
+   PASS  coverage     3 of 3 items passed, 61 s
+   PASS  mutants      2 of 2 items passed, 308 s
+
+``rtl_simulation_s`` read 24.0 s (25.3 s on a quiet machine, against 44.2 s for the two-gate RTL on the
+same machine). The bench caught 28 of 30 in the general draw (6 of them by a hang) and 17 of 20 in control
+logic. Two mutants were proved equivalent and one was set aside by the tool's rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Draw
+     - Change
+     - Finding
+   * - 0
+     - all
+     - the probe_cfg input register loses its reset
+     - As before: no output can show it.
+   * - 7
+     - all
+     - the fresh bit of set 385, way 3, stuck at 0
+     - New in this draw. A replacement of that entry in the segment that wrote it becomes an eviction
+       literal instead of a literal, which decodes to the same vectors. No run fills set 385 past four
+       ways within one segment and compares the codes themselves.
+   * - 90
+     - control
+     - the parser's queue-room flag stuck at 1
+     - As before: not reachable by legal traffic, and no test.
+   * - 105
+     - control
+     - the trace bank write hold on scan_en stuck open
+     - As mutant 102 before: it shows only in scan shift, which the RTL bench does not run.
+   * - 108
+     - control
+     - tok_length bit 2 stuck at 1
+     - As mutant 105 before: the three code lengths 12, 36 and 68 all have bit 2 set.
+
+Mutant 7 then got its test. The ``loops`` run gained a step that gives every set eight distinct vectors
+within one segment, two captures of 256 sets each, so that all four ways are filled and then replaced
+while fresh, and the existing exact comparison of the drained trace checks that every one of those
+codes is a plain literal. Built with set 385's fresh bit 3 forced to 0 it fails::
+
+   BENCH FAIL 459156.9 ns [fresh replacement in sets 256 to 511] segment 1 word 75 is 8728609c1a56944f,
+   expected 8728609c1a56944b; first wrong bit 4861 lies in vector 1053 (70136439), model code literal way 3
+
+With the step, the mutant check caught 30 of 30 in the general draw (mutant 0 was now proved equivalent)
+and 17 of 20 in control logic, with mutants 90, 105 and 108 left as above, in 341 s under load.
+``rtl_simulation_s`` read 26.6 s under load; the step adds 6.8% of simulated time.

@@ -1304,6 +1304,44 @@ module trc_chip_tb;
           break;
         end
       end
+
+      // Eight distinct vectors in a set fill its four ways and then replace each of them while fresh, so
+      // every replacement must be a plain literal. The 512 sets need 4.5 segments, more than the ring
+      // retains, so two captures take half of them each.
+      for (int half = 0; half < 2; half++) begin
+        step = $sformatf("fresh replacement in sets %0d to %0d", 256 * half, 256 * half + 255);
+        configure(0, 0, 12, 0);
+        start_capture();
+        planner.arm();
+        for (int set = 256 * half; set < 256 * half + 256; set++) begin
+          logic [31:0] group [$];
+          bit [WAYS-1:0] replaced;
+
+          // A set starts only where all eight codes fit, so hits on the last vector close the segment.
+          while (!planner.segment_closed && planner.room() < 7 * 36 + CODE_ROOM) begin
+            void'(planner.code(sent[sent.size() - 1], 1'b0));
+            send_vector(sent[sent.size() - 1]);
+          end
+
+          group = {};
+          while (group.size() < 2 * WAYS) begin
+            logic [31:0] vector;
+            vector = vector_in_set(9'(set), 23'($urandom));
+            if (!(vector inside {group})) group.push_back(vector);
+          end
+          replaced = '0;
+          foreach (group[i]) begin
+            code_t code;
+            code = planner.code(group[i], 1'b0);
+            if (code.kind != CODE_LITERAL) fail($sformatf("model: vector %0d of set %0d is not a literal", i, set));
+            if (i >= WAYS) replaced[code.way] = 1'b1;
+            send_vector(group[i]);
+          end
+          if (replaced != '1) fail($sformatf("model: set %0d replaced ways %04b", set, replaced));
+        end
+        stop_capture();
+        finish_capture(0, 0);
+      end
     endtask
 
     // RUN: PROBE FIFO OVERFLOW
