@@ -177,6 +177,7 @@ if {$routed_nets == 0} {
   set spef build/targets/[file rootname [file tail $database]].spef
   file mkdir [file dirname $spef]
   extract_routes $spef
+  read_routes $spef
   puts "Parasitics: extracted from $routed_nets routed nets with [file tail $extraction_rules], scaled for each corner"
 } else {
   set timing_problem "$open_nets of [expr {$routed_nets + $open_nets}] cell nets have no wires"

@@ -19,8 +19,8 @@ proc report_slack {label} {
 }
 
 # EXTRACTED TIMING
-file mkdir $flow_build/eco
-extract_routes $flow_build/eco/routed.spef
+# The routes were extracted in a session of their own (flow/extract.tcl).
+read_routes $flow_build/eco/antenna.spef
 report_slack "Routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_build/reports/eco_electrical_before.rpt
 
@@ -31,6 +31,12 @@ set before {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK}} {
     dict set before [$net getName] [net_signature $net]
+  }
+}
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
 
@@ -44,13 +50,35 @@ repair_timing -setup -setup_margin 0.1 -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 report_slack "Repaired, partly estimated"
 
+# Only new and resized cells move in legalization, so that the wires of every other net stay valid.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "Cells held in place: [llength $locked]"
 
 # INCREMENTAL ROUTE
 # A net keeps its wires only if every cell on it is the one it was routed with, in the same place. The
 # router, started afresh, routes every net that has guides, over any wires it already has, so the nets
-# that keep their wires lose their guides. That also keeps the router from reading back its own
-# off-grid access to the macro pins, which it cannot (DRT-1010, a non-orthogonal wire).
+# that keep their wires lose their guides. It also cannot read back its own off-grid access to the macro
+# pins (DRT-1010, a non-orthogonal wire), so the nets on macro pins are routed again as well.
+proc on_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set rerouted 0
 set kept_nets {}
 foreach net [[ord::get_db_block] getNets] {
@@ -58,7 +86,7 @@ foreach net [[ord::get_db_block] getNets] {
     continue
   }
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net] && ![on_macro $net]} {
     lappend kept_nets $net
     continue
   }
@@ -96,6 +124,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_antennanp bondpa
 
 # FINAL TIMING
 extract_routes $flow_build/eco/final.spef
+read_routes $flow_build/eco/final.spef
 report_slack "Final, extracted"
 set report $flow_build/reports/eco_timing.rpt
 report_checks -corner slow -path_delay max -group_path_count 2 -format full_clock_expanded > $report

@@ -73,7 +73,8 @@ proc set_corner_rc {} {
   }
 }
 
-# Extract the routed wires into one SPEF for each corner and annotate them.
+# Extract the routed wires into one SPEF for each corner. Extraction drops the router's patches from the
+# wires in memory, so a session that routes again must read the SPEF written by another one.
 proc extract_routes {spef} {
   global extraction_rules rc_scale
   foreach {layer ohms} [cut_resistance] {
@@ -93,6 +94,12 @@ proc extract_routes {spef} {
     }
     close $source
     close $target
+  }
+}
+
+proc read_routes {spef} {
+  global rc_scale
+  foreach corner [dict keys $rc_scale] {
     read_spef -corner $corner $spef.$corner
   }
 }

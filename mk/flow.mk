@@ -86,7 +86,8 @@ $(FLOW_BUILD)/antenna.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/route.log flow/route.tcl
 
 # POST-ROUTE REPAIR
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/antenna.odb flow/eco.tcl flow/picture.py $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/antenna.odb flow/eco.tcl flow/extract.tcl flow/picture.py $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
+	EXTRACT_STAGE=antenna $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/extract.log flow/extract.tcl
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/eco.log flow/eco.tcl
 	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/final.def doc/images/routed.png
 

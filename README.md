@@ -78,7 +78,6 @@ Known weaknesses:
 - The cell count is 31% above the estimate (specification, Size).
 
 ## Layout of the repository
-## Layout of the repository
 
 | Folder | Contents |
 |---|---|
@@ -104,7 +103,9 @@ command, which is the project's sign-off. `make model` also needs Debian's `rumu
 | `make place` | floorplan, pad ring, macros, scan flops, power grid, global and detailed placement |
 | `make place-check` | holds the placed database to the floorplan and scan targets |
 | `make stitch`, `clock-tree`, `repair`, `shift-hold`, `global-route`, `route` | the stages after placement, each from the previous database |
+| `make eco` | extraction of the routed design, repair on the extracted parasitics, incremental route of the touched nets |
 | `make gds` | streams the routed design with the kit's cells and macros, adds the seal ring and fill |
+| `make handoff` | GDS, abstract LEF, Liberty and SPEF at both corners, netlist and the constraints of both modes in `build/handoff` |
 | `make signoff` | the whole chip to GDS, `signoff run` on every check, and our own checks |
 | `make check-targets` | the targets that sign-off does not measure, on the routed database |
 | `make scan-shift`, `reset-sim` | scan shift simulation of every chain, four-state reset simulation |
