@@ -1,6 +1,7 @@
 import json
 import math
 import os
+import re
 import sys
 import time
 import xml.etree.ElementTree as tree
@@ -137,12 +138,25 @@ def fill_cell(name, purpose, width, height):
 # the tool aligns to each gap. Half a fill space is kept from every tile edge, so fill of neighbouring
 # tiles never comes closer than a full space.
 def fill(tile, region, cell, steps, space, shift=db.Vector(), anchored=True):
-    origin = db.Point(die.left + space // 2, die.bottom + space // 2) + shift if anchored else None
-    area = region & db.Region(tile.enlarged(-(space // 2), -(space // 2)))
+    half = space // 2
     partly = db.Region()
     untouched = db.Region()
-    top.fill_region(area, cell.cell_index(), cell.bbox(), steps[0], steps[1], origin, partly, db.Vector(), untouched)
-    return area - partly - untouched
+    if anchored:
+        origin = db.Point(die.left + half, die.bottom + half) + shift
+        area = region & db.Region(tile.enlarged(-half, -half))
+        top.fill_region(area, cell.cell_index(), cell.bbox(), steps[0], steps[1], origin, partly, db.Vector(), untouched)
+        return area - partly - untouched
+
+    # The tool aligns every separate part of a gap on its own, and two parts can lie closer than a fill
+    # space, for example around the end of a wire. Each cell therefore takes half a space of margin on
+    # every side inside the gap grown by as much, which keeps any two parts' fill a full space apart.
+    # Slivers that the growth closes stay out of the grown gap.
+    grown = region.sized(half)
+    slivers = grown.sized(-half) - region
+    area = (grown - slivers.sized(half)) & db.Region(tile)
+    footprint = cell.bbox().enlarged(half, half)
+    top.fill_region(area, cell.cell_index(), footprint, steps[0], steps[1], None, partly, db.Vector(), untouched)
+    return (area - partly - untouched).sized(-half)
 
 
 # ACTIV AND GATPOLY
@@ -202,18 +216,25 @@ print("filled Activ and GatPoly", flush=True)
 
 
 # METALS
-# Large squares are spaced for the middle of the global density window. Only where they do not fit,
-# between wires, do the smallest squares go in at their minimum space.
+# Large squares are spaced for the middle of the global density window. Where they do not fit, between
+# wires, bars along the routing direction and then the smallest squares go in at their minimum space.
+with open(f"{kit}/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef") as handle:
+    directions = dict(re.findall(r"LAYER (\w+)\s+TYPE\s+ROUTING ;\s+DIRECTION\s+(\w+) ;", handle.read()))
+
+
 def fill_metal(purpose, width_rule, minimum_rule, space_rule, keep_rule, trans_rule, density_rules):
     start = time.time()
     width, minimum, space = rule(width_rule), rule(minimum_rule), rule(space_rule)
     aim = sum(rules[name] for name in density_rules) / len(density_rules)
     pitch = max(on_grid(width / math.sqrt(aim)), on_grid(width + space))
-    steps = (db.Vector(pitch, 0), db.Vector(0, pitch))
-    small_pitch = on_grid(minimum + space)
-    small_steps = (db.Vector(small_pitch, 0), db.Vector(0, small_pitch))
     large = fill_cell(f"trc_fill_{purpose.lower()}", f"{purpose}.filler", width, width)
-    small = fill_cell(f"trc_fill_{purpose.lower()}_small", f"{purpose}.filler", minimum, minimum)
+    gap_cells = []
+    shapes = ((2 * minimum, width), (minimum, width), (minimum, on_grid(width / 2)), (minimum, minimum))
+    for across, along in sorted(set(shapes), key=shapes.index):
+        if directions[purpose] == "HORIZONTAL":
+            across, along = along, across
+        cell = fill_cell(f"trc_fill_{purpose.lower()}_{across}_{along}", f"{purpose}.filler", across, along)
+        gap_cells.append((cell, (db.Vector(across + space, 0), db.Vector(0, along + space))))
 
     inputs = {
         "metal": f"{purpose}.drawing", "pin": f"{purpose}.pin", "nofill": f"{purpose}.nofill",
@@ -229,10 +250,13 @@ def fill_metal(purpose, width_rule, minimum_rule, space_rule, keep_rule, trans_r
         _output(allowed, (area & _tile) - keep)"""
     tiles = allowed_regions(pitch, {"allowed": script}, regions, border)["allowed"]
 
+    steps = (db.Vector(pitch, 0), db.Vector(0, pitch))
     for key in sorted(tiles):
         tile, allowed = tiles[key]
         placed = fill(tile, allowed, large, steps, space)
-        fill(tile, allowed - placed.sized(pitch - width), small, small_steps, space, anchored=False)
+        gaps = allowed - placed.sized(pitch - width)
+        for cell, gap_steps in gap_cells:
+            gaps -= fill(tile, gaps, cell, gap_steps, space, anchored=False).sized(space)
     print(f"filled {purpose} in {time.time() - start:.0f} s", flush=True)
 
 
