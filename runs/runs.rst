@@ -30,6 +30,14 @@ groute-3   global route   -         -         -         10       -     -        
 groute-4   global route   -0.11     -0.38     +0.03     0        -     1,467,821   -        global_route.rst
 route-1    detailed route -         -         -         -        0     -           -        route.rst
 route-2    detailed route -0.95     -285.5    -0.09     -        0     1,467,821   66,552   first_pass.rst
+eco-1      ECO, trial     -0.09     -0.09     +0.03     -        213   -           -        second_pass.rst
+synth-3    synthesis      -         -         -         -        -     888,255     47,623   second_pass.rst
+place-4    placement      -0.03     -0.08     -0.64     -        -     1,180,737   -        second_pass.rst
+cts-9      clock tree     -0.91     -         -         -        -     -           -        second_pass.rst
+repair-3   timing repair  +0.002    0         +0.05     -        -     1,541,097   -        second_pass.rst
+shift-3    shift hold     +0.11     -         +0.05     -        -     -           -        second_pass.rst
+groute-5   global route   -0.37     -3.37     -0.02     0        -     -           -        second_pass.rst
+route-3    detailed route -         -         -         -        0     -           -        second_pass.rst
 ========== ============== ========= ========= ========= ======== ===== =========== ======== ===========
 
 Runs up to groute-2 used N_TRIG = 8; synth-2 and later runs use N_TRIG = 4, the committed value, and
@@ -37,6 +45,11 @@ place-3 is the placement that CI builds. stitch-3 to groute-4 are the back end o
 that placement, and route-2 is timed by sign-off with extracted parasitics at the slow corner (hold at
 the slow corner, its worst); the DRC column is the router's count. cts-3 to cts-7 were trials of the tree stage, recorded in clock_tree.rst without rows. The synthesis rows count logic cells without ABC's buffers. Placement slack uses ideal clocks, and its hold
 figure is a guide only, since the tree is not built.
+
+eco-1 is the post-route repair tried on route-2's repaired database: its slack is the estimate after
+repair on extracted parasitics, and its DRC column the router's count when the run was stopped. synth-3 and
+later rows are the frozen RTL (one clock gate per dictionary set) on the outline fixed at freeze, with
+sign-off's corner scaling of capacitance in every estimate.
 
 The stitch-1 slack is a scan input crossing that the SDC then bounded. stitch-2 is the final script and
 SDC, run again to check them, with ideal clocks. The cts-1 figures are those before repair, with the tree
