@@ -9,73 +9,83 @@ flat timing is what sign-off times.
 
 ![Routed trc_chip](doc/images/routed.png)
 
-The picture is the routed design of run route-1: dictionary ways in the south-west around their lookup
-channel, trace banks and the signature RAM in a column on the east side, the pad ring around the core.
+The picture is the routed design of the second pass (run route-3, before post-route repair): dictionary
+ways in the south-west around their lookup channel, trace banks and the signature RAM in a column under the
+north edge on the east side, the pad ring around the core.
 
 ## Status
 
-The design is not signed off. The first full pass has run: placement, scan stitching, clock trees,
-repair, global and detailed routing and the GDS, on the committed RTL (N_TRIG = 4). Its misses are listed
-below and in `signoff/pending`. RTL freeze is not declared yet, because the bench profile calls for one
-more RTL change (one clock gate per dictionary set in place of two), and the core outline is fixed with
-it. The design is flat, so flat timing is what sign-off times.
+The design is not signed off. RTL freeze is declared at commit `d296596` (one clock gate per dictionary
+set); an RTL change after it needs a reason from a report, a review or a failing test, named in its commit.
+The core outline was fixed at freeze for 52% in the routed design: core 2,100 x 2,646 um, die
+2,860 x 3,402 um (specification, Floorplan). The design is flat, so flat timing is what sign-off times.
 
-Figures come from commit `9ec4f30` (scripts and RTL) unless a row says otherwise; the runs are listed in
-`runs/runs.rst`. Sign-off figures are from `signoff run` on the routed database before its antenna repair
-(`build/flow/routed.odb`, run route-2), in two parts: timing and layout checks, and gatesim, rtl, power
-and IR. The clock, utilization and hold-cell figures are our target check's (`make check-targets`) on the
-same routed database with parasitics extracted by OpenRCX.
+The second full pass has run the frozen RTL from synthesis to a detailed route with antenna repair
+(`build/flow/antenna.odb`, run route-3, scripts of commit `1d8cccb`). The post-route repair stage
+(`make eco`) was then started on it; its repair met setup and hold on the extracted parasitics, and its
+incremental route had not ended when these figures were taken, so the figures below are those of the
+database before it. The GDS of the second pass was not built, so DRC and LVS stand on the first pass.
+
+Figures come from `signoff run` on `build/flow/antenna.odb` (timing and layout checks), our target check
+(`make check-targets`, same database, extracted as sign-off extracts) and the function checks on commit
+`d296596` and later; the runs are listed in `runs/runs.rst` and described in `runs/second_pass.rst`.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at the slow corner | met at 8.695 ns | -0.14 ns after repair, -0.11 ns at global route, -0.95 ns routed and extracted (1,741 endpoints) | missed |
-| Hold at slow, typical and fast | met | -0.09, -0.05 and -0.06 ns routed (6, 6 and 22 endpoints) | missed |
-| Shift mode | met | setup +2.29 ns; hold +0.05 ns slow, -0.017 ns fast (8 endpoints) | hold missed |
+| Core clock, setup at the slow corner | met at 8.695 ns | -1.72 ns routed and extracted (859 endpoints, packer to readout); +0.14 ns estimated after post-route repair | missed |
+| Hold at the fast corner | met | -0.019 ns (7 endpoints) in func, -0.019 ns (3) in shift; +0.030 ns after post-route repair | missed |
+| Shift mode setup | met | met | met |
 | Throughput | 100 M vectors/s without loss | `FIGURE sustained_mvps 100` | met in RTL simulation |
 | F to TOK latency | 5 core cycles | 5, asserted in `trc_core` | met in RTL simulation |
-| Utilization | 52% | 58.2% routed (1.468 mm2 of cells, 1.353 mm2 of macros, 4.850 mm2 of core) | missed, outline not yet fixed |
+| Utilization | 52% | 52.15% routed (1.547 mm2 of cells, 1.353 mm2 of macros, 5.557 mm2 of core) | met |
 | Signal layers | Metal1 to Metal5 | signal wires on Metal2 to Metal5, 0 router violations | met |
-| core_clk insertion from the pad | 3.5 ns | 2.68 ns slow, 1.33 ns fast | met |
-| Skew, unplanned core_clk sinks | 0.6 ns | 0.64 ns slow, 0.37 ns fast | missed at slow |
-| Skew, probe_clk and rd_clk | 0.5 ns | probe_clk 0.57 / 0.26 ns, rd_clk 0.20 / 0.25 ns (slow / fast) | probe_clk missed at slow |
-| Offsets within 150 ps of plan | dict_read -0.35, dict_write -0.20, store -0.30 ns | -0.66 to -0.52 / -0.28 to -0.17, -0.47 to -0.26 / -0.17 to -0.03, -0.54 to -0.36 / -0.23 to -0.08 ns (slow / fast) | missed |
-| Hold and delay cells | under 8% of cell area | 0.82% | met |
-| Static IR drop | 3% per rail, fed from the pads | 0.53% (6.3 mV) at 60.7 mW of workload power | met |
-| Cells | about 31,000; limit 62,000 | 48,207 synthesized, 40,692 logic cells | 31% over the estimate, see the specification's Size section |
-| Bench run time | under 40 s for all runs | 28 s on a quiet machine, 41 s in CI | missed with load |
+| core_clk insertion from the pad | 3.5 ns | 2.88 ns slow | met |
+| Skew, unplanned core_clk sinks | 0.6 ns | 0.657 ns slow, 0.305 ns fast | missed at slow |
+| Skew, probe_clk and rd_clk | 0.5 ns | probe_clk 0.247 / 0.086 ns, rd_clk 0.180 / 0.038 ns (slow / fast) | met |
+| Offsets within 150 ps of plan | dict_read -0.15, dict_write -0.10, store -0.15 ns | see the table below | missed at slow |
+| Hold and delay cells | under 8% of cell area | 0.97% | met |
+| Static IR drop | 3% per rail, fed from the pads | 0.53% on the first pass; not run on the second | not judged |
+| Cells | about 31,000; limit 62,000 | 59,456 synthesized, 47,623 logic cells | 54% over the estimate, see the specification's Size section |
+| Bench run time | under 40 s for all runs | 24.0 to 26.6 s of simulation under load (25.3 s quiet) | met |
 
-Checks that pass: lock, design, bench, coverage (99.8% of lines, 97.9% of branches), mutants (27 of 30 and
-17 of 20), size, gatesim on the synthesized and routed netlists, rtl, equiv, structure, crossings,
-placement, macros, grid, parasitics, corners, constrained, exceptions, power and IR, and in CI the early
-sign-off on the placed database. Our own checks: the floorplan check, the scan chain check, the scan shift
-simulation through all twelve chains of the routed netlist, and the four-state reset simulation, each
-seen to fail on its fault. The antenna repair of the route stage leaves 0 violations by `check_antennas`
-on `build/flow/final.odb`.
+Planned against achieved offsets, second pass, routed and extracted (pins' range, ns):
 
-Failing sign-off checks of the first full pass, each in `signoff/pending`:
+| Group | Plan | Slow corner | Fast corner |
+|---|---|---|---|
+| dict_read (A_CLK of the ways) | -0.15 | -0.401 to -0.120 | -0.152 to -0.019 |
+| dict_write (B_CLK of the ways) | -0.10 | -0.379 to -0.121 | -0.141 to -0.020 |
+| store (A_CLK of banks and signature RAM) | -0.15 | -0.370 to +0.052 | -0.127 to +0.044 |
 
-- slack: setup -0.95 ns at the slow corner, worst from the L2 bypass register to way 0's B_MEN, and small
-  hold misses on SRAM data inputs at every corner. Repair ran on estimated parasitics only; a post-route
-  repair on extracted parasitics is the next stage to write.
-- electrical: 52 slew and 39 capacitance misses at the slow corner on long repair-buffer nets.
-- clocks: four rd_clk pins with 184 ps of slew at typical against 150 ps.
-- sdc: the routed run counted port budgets from the registers' mean clock arrival. Sign-off holds pad
-  ports to the clock at the pin, and the SDC now does so; the next pass repairs against it.
-- antenna: 45 nets before the repair; the repaired database is not judged yet.
+Checks that pass: lock, design, bench, coverage, mutants (30 of 30 and 17 of 20), and on the second
+pass's routed database placement, macros, grid, antenna, parasitics, corners, clocks, sdc, constrained and
+exceptions. On the first pass they also passed size, gatesim, rtl, equiv, structure, crossings, power and
+IR, and LVS passed on the first pass's GDS. Our own checks, each seen to fail on its fault: the floorplan
+check, the scan chain check, the scan shift simulation through all twelve chains (first pass), the
+four-state reset simulation, and the target check.
+
+Failing or unjudged, each in `signoff/pending`:
+
+- slack: setup -1.72 ns before post-route repair, on long wires that weak cells drive from the packer's
+  output banks to the readout; the repair stage met it on its estimate, and its incremental route must
+  end clean before sign-off can judge it.
+- electrical: 27 slew and 32 capacitance misses at the slow corner, the same nets.
 - routing: the bond pads' TopMetal2 port shapes count as nets above Metal5. No signal wire lies above
   Metal5; the locked limit counts pad ports, which the requirement does not.
-- drc and lvs: the GDS stage (stream, seal ring, own fill) built `build/flow/final.gds` from the repaired
-  database in 13 minutes, most of it in the fill, too late for the kit's decks to run in this session.
+- drc and lvs: not run on the second pass. On the first pass's GDS, LVS passed; the main DRC rules gave
+  only the kit's bond-pad Pad.fR markers, and the fill gave 85 filler-space markers, which the fill
+  script no longer makes.
+- Our target check: core_clk skew 0.657 ns at slow, and the offset groups spread 0.28 to 0.42 ns across
+  their pins at slow, against a 300 ps window.
 
 Known weaknesses:
 
-- The macro branches' offsets shrink about three times from the slow to the fast corner, while the tree
-  shrinks 1.76 times, so no single aim holds both corners (`runs/clock_tree.rst`).
-- RTL freeze waits for one change: one clock gate per dictionary set in place of two. On a scratch copy it
-  took the bench from 41 to 24 s, and it meets the plan's rule of eight or more flops a gate. The core
-  outline is fixed with it; at the routed cell area the core must grow to about 2,100 x 2,585 um for 52%.
-- Six mutants survive (`runs/mutants.rst`): four cannot change an output, and two act only in scan shift.
-- The cell count is 31% above the estimate (specification, Size).
+- The post-route repair's incremental route converges slowly: on the first pass's database it stalled
+  near 210 violations, on the second it fell from 514 to 115 in three iterations (`runs/second_pass.rst`).
+- The macro branches' pins spread by up to 0.42 ns at the slow corner once routed, against 0.06 ns in the
+  tree stage's estimate.
+- Three mutants survive in control logic: two act only in scan shift, one (the parser's queue-room flag)
+  has no test, and a fourth is equivalent (`runs/mutants.rst`).
+- The cell count is 54% above the estimate (specification, Size).
 
 ## Layout of the repository
 
