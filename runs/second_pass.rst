@@ -96,3 +96,67 @@ On the first pass's database the repair took setup from -1.003 to -0.090 ns (est
 nets) and hold from -0.080 to +0.032 ns with 65 resized cells, 107 buffers and 63 hold buffers. The
 incremental route of 3,667 nets then fell from 7,452 violations to about 220 within eight iterations and
 was still converging slowly.
+
+Sign-off of the routed database
+===============================
+
+``signoff run`` on ``build/flow/antenna.odb`` (timing and layout checks, ``-j 4``) took 23 minutes. Our
+extraction of the same database read the same worst setup path to the picosecond (-1.716 ns)::
+
+   fail setup/func/slow_1p08V_125C: -1.7161 ns (at least 0), u_core.u_packer.output_bank[1]$_DFFE_PN0P_/Q
+        to u_core.u_readout.emit_data[15]$_DFF_P_/D; 859 of 25430 endpoints miss, by 85.32 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.019279 ns (at least 0), u_core.u_dict.u_segment.vector_index[19]
+        to u_core.u_dict.u_segment.g_slot[0].index[19]; 7 of 25395 endpoints miss
+   fail slew/func/slow_1p08V_125C: 27 pins over; worst _81208_/B1 3.326 ns (at most 2.507)
+
+The worst path crosses the die from the packer's output bank registers, beside the trace banks under the
+north edge, to the readout registers near the east pads, through a flop driving 231 fF, an a21oi_1 driving
+164 fF (2.09 ns of slew) and a buf_1 driving 267 fF. The global route's estimate had put setup at -0.37 ns.
+
+============ ======= ==================================================================
+Check        Result  Figure or first failing item
+============ ======= ==================================================================
+placement    pass    cell area 1,546,800 um2
+macros       pass    11 of 11
+grid         pass    11 of 11
+antenna      pass    only the pending row, now removed
+parasitics   pass    3 of 3 corners
+corners      pass    12 of 12
+clocks       pass    the first pass's rd_clk slew miss is gone
+sdc          pass    port budgets at the clock pin
+constrained  pass    19 of 19
+exceptions   pass    16 exceptions
+slack        fail    setup -1.72 ns, hold -0.019 ns (func and shift)
+electrical   fail    27 slew and 32 capacitance misses at slow
+routing      fail    the 58 pad ports on TopMetal2 (pending, limit misstates the requirement)
+============ ======= ==================================================================
+
+Our target check on the same database: utilization 52.15%, hold cells 0.97%, insertion 2.882 ns, probe_clk
+skew 0.247 / 0.086 ns and rd_clk 0.180 / 0.038 ns (slow / fast) met; core_clk skew 0.657 ns at slow (0.305
+at fast) and the offsets at the slow corner missed. Routed and extracted, the offset pins spread far
+wider than the tree stage estimated (0.28 to 0.42 ns within a group at slow, against about 0.06 ns):
+
+=========== ======= ==================== ====================
+Group       Plan    Slow (ns)            Fast (ns)
+=========== ======= ==================== ====================
+dict_read   -0.15   -0.401 to -0.120     -0.152 to -0.019
+dict_write  -0.10   -0.379 to -0.121     -0.141 to -0.020
+store       -0.15   -0.370 to +0.052     -0.127 to +0.044
+=========== ======= ==================== ====================
+
+Post-route repair on the second pass
+====================================
+
+``make eco``'s first session extracted the route in 3 minutes; the second read the worst setup path at
+-1.716 ns (TNS -85.32 ns) and hold at -0.019 ns, then repaired to +0.141 ns and +0.030 ns on its estimate
+of the touched nets (46 hold buffers), held 75,097 cells in place and routed 3,442 nets again. The router
+fell from 514 to 355 and 115 violations in its first iterations. The run had not ended when this record
+was written, so its extracted slack, its DRC count and the GDS of the repaired database are open.
+
+What failed or went unchecked
+=============================
+
+- No GDS of the second pass was built, so DRC, LVS and density were not judged on it, and neither were
+  power and IR drop.
+- gatesim, equiv, rtl, structure and crossings were not run on the second pass's netlist.
+- The scan shift simulation was not run on the second pass's netlist.
