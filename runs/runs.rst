@@ -30,7 +30,7 @@ groute-3   global route   -         -         -         10       -     -        
 groute-4   global route   -0.11     -0.38     +0.03     0        -     1,467,821   -        global_route.rst
 route-1    detailed route -         -         -         -        0     -           -        route.rst
 route-2    detailed route -0.95     -285.5    -0.09     -        0     1,467,821   66,552   first_pass.rst
-eco-1      ECO, trial     -0.09     -0.09     +0.03     -        213   -           -        second_pass.rst
+eco-1      ECO, trial     -0.09     -0.09     +0.03     -        206   -           -        second_pass.rst
 synth-3    synthesis      -         -         -         -        -     888,255     47,623   second_pass.rst
 place-4    placement      -0.03     -0.08     -0.64     -        -     1,180,737   -        second_pass.rst
 cts-9      clock tree     -0.91     -         -         -        -     -           -        second_pass.rst
@@ -47,7 +47,7 @@ the slow corner, its worst); the DRC column is the router's count. cts-3 to cts-
 figure is a guide only, since the tree is not built.
 
 eco-1 is the post-route repair tried on route-2's repaired database: its slack is the estimate after
-repair on extracted parasitics, and its DRC column the router's count when the run was stopped. synth-3 and
+repair on extracted parasitics, and its DRC column the router's count after twelve iterations, when the run was stopped. synth-3 and
 later rows are the frozen RTL (one clock gate per dictionary set) on the outline fixed at freeze, with
 sign-off's corner scaling of capacitance in every estimate.
 

@@ -94,8 +94,10 @@ on the first pass's database found three tool traps:
 
 On the first pass's database the repair took setup from -1.003 to -0.090 ns (estimated on the touched
 nets) and hold from -0.080 to +0.032 ns with 65 resized cells, 107 buffers and 63 hold buffers. The
-incremental route of 3,667 nets then fell from 7,452 violations to about 220 within eight iterations and
-was still converging slowly.
+incremental route of 3,667 nets then fell from 7,452 violations to 206 within its first iterations and
+stalled there, almost all shorts and spacing on Metal2, so the run was stopped. Nets that keep their wires
+have no guides, so the router cannot move them out of the way of a new route; the nets beside each
+violation need their guides back and their wires removed in a second round, which is not written yet.
 
 Sign-off of the routed database
 ===============================
@@ -150,8 +152,9 @@ Post-route repair on the second pass
 ``make eco``'s first session extracted the route in 3 minutes; the second read the worst setup path at
 -1.716 ns (TNS -85.32 ns) and hold at -0.019 ns, then repaired to +0.141 ns and +0.030 ns on its estimate
 of the touched nets (46 hold buffers), held 75,097 cells in place and routed 3,442 nets again. The router
-fell from 514 to 355 and 115 violations in its first iterations. The run had not ended when this record
-was written, so its extracted slack, its DRC count and the GDS of the repaired database are open.
+fell from 514 to 355, 115 and 94 violations and then held at 92, as in the trial. The run had not ended
+when this record was written, so its extracted slack, its DRC count and the GDS of the repaired database
+are open.
 
 What failed or went unchecked
 =============================
