@@ -22,9 +22,9 @@ The core outline was fixed at freeze for 52% in the routed design: core 2,100 x 
 
 The second full pass has run the frozen RTL from synthesis to a detailed route with antenna repair
 (`build/flow/antenna.odb`, run route-3, scripts of commit `1d8cccb`). The post-route repair stage
-(`make eco`) was then started on it; its repair met setup and hold on the extracted parasitics, and its
-incremental route had not ended when these figures were taken, so the figures below are those of the
-database before it. The GDS of the second pass was not built, so DRC and LVS stand on the first pass.
+(`make eco`) was then started on it; its repair met setup and hold on its estimate from the extracted
+parasitics, but its incremental route stalled at 92 router violations, so the figures below are those of
+the database before it. The GDS of the second pass was not built, so DRC and LVS stand on the first pass.
 
 Figures come from `signoff run` on `build/flow/antenna.odb` (timing and layout checks), our target check
 (`make check-targets`, same database, extracted as sign-off extracts) and the function checks on commit
@@ -79,8 +79,10 @@ Failing or unjudged, each in `signoff/pending`:
 
 Known weaknesses:
 
-- The post-route repair's incremental route converges slowly: on the first pass's database it stalled
-  near 210 violations, on the second it fell from 514 to 115 in three iterations (`runs/second_pass.rst`).
+- The post-route repair's incremental route does not converge: on the first pass's database it stalled
+  at 206 violations and on the second at 92, mostly Metal2 shorts, because the nets that keep their wires
+  have no guides and cannot move (`runs/second_pass.rst`). A second round that reroutes the nets beside each
+  violation is not written yet.
 - The macro branches' pins spread by up to 0.42 ns at the slow corner once routed, against 0.06 ns in the
   tree stage's estimate.
 - Three mutants survive in control logic: two act only in scan shift, one (the parser's queue-room flag)
