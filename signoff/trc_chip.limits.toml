@@ -5,9 +5,6 @@ cells = 62000                      # twice the 31,000-instance estimate
 [limits]
 ir_drop_pct = 3.0
 
-[routing]
-top_layer = "Metal5"
-
 [decks]
 density = true
 
@@ -132,6 +129,23 @@ load_ff = 10000
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_8"
+
+# SIGNAL LAYERS
+# Signals route on Metal1 to Metal5. The die's ports are its bond pads, drawn on every metal up to
+# TopMetal2, so the bound is held on the signal wires rather than on the ports.
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0
+
+# OUTLINE, FIXED AT RTL FREEZE
+# Die 2,860 x 3,402 um around a core of 2,100 x 2,646 um, 52% utilized when routed.
+[[goal]]
+figure = "die_area_um2"
+max = 9729720
 
 # THROUGHPUT
 [[goal]]

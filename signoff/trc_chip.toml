@@ -27,6 +27,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# DRC DECKS
+# The kit's main rules and density. The extra rules are left out, as a release of over 10,000 cells leaves
+# them out: on the first pass's GDS two of their tiles had not ended after four hours.
+[decks]
+extra_rules = false
+
 # The pad ring's cells come from the kit's IO library at each corner.
 [[corner]]
 name = "slow_1p08V_125C"

@@ -1,0 +1,95 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+set round $::env(ECO_ROUND)
+set eco $flow_build/eco
+
+# NETS OF THIS ROUND
+# The router, started on a database, routes every net that has guides and keeps the wires of every other
+# net fixed. Each round therefore gives guides only to the nets that it routes and takes their wires away:
+# in the first the nets on changed or moved cells and the kept nets over those cells, later the nets in
+# and beside each violation of the round before.
+if {$round == 1} {
+  read_db $eco/placed.odb
+  exec $::env(PYTHON_EXE) flow/eco_pick.py --guides $eco/eco.guide --nets $eco/changed.nets \
+    --nets $eco/macro.nets --cells $eco/changed.cells \
+    --out-guides $eco/round_1.guide --out-nets $eco/round_1.nets >@ stdout
+} else {
+  set previous [expr {$round - 1}]
+  read_db $eco/route_$previous.odb
+  exec $::env(PYTHON_EXE) flow/eco_pick.py --guides $eco/eco.guide --nets $eco/macro.nets \
+    --violations $flow_build/reports/eco_drc_$previous.rpt \
+    --out-guides $eco/round_$round.guide --out-nets $eco/round_$round.nets >@ stdout
+}
+
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  $net clearGuides
+}
+read_guides $eco/round_$round.guide
+set names [split [string trim [read [set file [open $eco/round_$round.nets]]]] \n]
+close $file
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "round $round: net $name is not in the database"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Round $round routes [llength $names] nets"
+
+# DETAILED ROUTE
+# The first iterations settle almost all violations. Later ones only repeat while the kept wires block
+# the same spots, so the round stops after eight and the next one frees the nets around what is left.
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set report $flow_build/reports/eco_drc_$round.rpt
+detailed_route -output_drc $report -droute_end_iter 8 -verbose 1
+set violations [llength [regexp -all -inline {violation type:} [read [set file [open $report]]]]]
+close $file
+puts "Round $round ends with $violations router violations"
+set count [open $eco/violations_$round w]
+puts $count $violations
+close $count
+
+if {$violations > 0} {
+  if {$round > 1} {
+    set before [string trim [read [set file [open $eco/violations_$previous]]]]
+    close $file
+    if {$violations >= $before} {
+      write_db $eco/route_$round.odb
+      error "round $round left $violations router violations, round $previous left $before: stopped for a look"
+    }
+  }
+  write_db $eco/route_$round.odb
+  exit
+}
+
+# ANTENNA REPAIR
+# In the same session as the route, so that the router mends only the nets with new diodes. The fill goes
+# in only after the diodes.
+if {[check_antennas -report_file $flow_build/reports/antenna_eco.rpt] > 0} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  detailed_placement
+  set report $flow_build/reports/eco_drc_antenna.rpt
+  detailed_route -output_drc $report -verbose 1
+  set violations [llength [regexp -all -inline {violation type:} [read [set file [open $report]]]]]
+  close $file
+  if {$violations > 0} {
+    error "the antenna round left $violations router violations"
+  }
+  if {[check_antennas -report_file $flow_build/reports/antenna_eco.rpt] > 0} {
+    error "antenna violations remain after repair"
+  }
+}
+
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+write_db $flow_build/final.odb
+write_def $flow_build/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_antennanp bondpad_70x70} $flow_build/final.v
