@@ -1,0 +1,298 @@
+=============
+Hand-off note
+=============
+
+Suni-TRC is a trace capture die in IHP SG13G2 with its own pad ring, implemented flat as the single level
+``trc_chip``, and it is handed to the teams that put it into a package and onto the emulator board as the
+views below. The ports, registers and functional behaviour are in :doc:`interface`, and the derivation of
+the budgets and the floorplan is in the specification's Timing and floorplan section.
+
+Places that need a figure of the final sign-off run are marked in the source of this note by a comment
+``.. FIGURE:`` naming the figure. Figures that are given here name the run or database that gave them.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Views
+=====
+
+Every view is written into ``build/handoff`` from one database, ``build/flow/final.odb``, which the
+post-route repair stage (``make eco``) writes. Nothing in the folder is edited by hand, and its
+``README`` lists each file with the commit and the database's checksum.
+
+==================== ==================================================================================
+File                 Contents
+==================== ==================================================================================
+trc_chip.gds         layout streamed with the kit's cells and macros, with the seal ring and metal fill
+trc_chip.lef         abstract LEF of the die
+trc_chip.v           netlist, without fill cells, antenna diodes and bond pads
+trc_chip_pads.csv    one row per pad: instance, cell, port, edge, slot, bond pad and its centre in um
+trc_chip_func.sdc    constraints of mode ``func``, as the timer resolved them
+trc_chip_shift.sdc   constraints of mode ``shift``, as the timer resolved them
+trc_chip_slow.lib    timing model at the slow corner (1.08 V, 125 C), mode ``func``
+trc_chip_fast.lib    timing model at the fast corner (1.32 V, -40 C), mode ``func``
+trc_chip_slow.spef   extracted parasitics, slow corner
+trc_chip_fast.spef   extracted parasitics, fast corner
+reports/             excerpts of the sign-off run's reports
+SHA256SUMS           sha256 of every other file in the folder
+==================== ==================================================================================
+
+How the views are made
+----------------------
+
+``make handoff`` needs the GDS, so it runs ``make gds`` first if the database is newer. It then starts
+OpenROAD four times on ``flow/handoff.tcl``, one session for each value of ``HANDOFF_VIEW``:
+
+========= ==================================================================================
+Session   Writes
+========= ==================================================================================
+physical  trc_chip.lef, trc_chip.v and trc_chip_pads.csv
+slow      trc_chip_func.sdc and trc_chip_slow.lib, from the slow SPEF
+fast      trc_chip_fast.lib, from the fast SPEF
+shift     trc_chip_shift.sdc
+========= ==================================================================================
+
+The timing views take one corner a session. With the Liberty files of both corners loaded in one session,
+the timing model written for the fast corner took the slow corner's delays. The constraints take one mode a
+session as well, because a second ``read_sdc`` adds to the first instead of replacing it. They are written
+as the timer resolved them, so the crossing bounds list their registers one by one and each file is
+several megabytes. After the four sessions, make copies the GDS and the two SPEF files, writes the
+``README`` and last the checksum list.
+
+The SPEF files are the flow's own extraction of the final routes, written by the post-route repair stage.
+They follow sign-off's extraction: the kit's extraction rules, capacitance scaled by 1.12 at the slow
+corner and 0.88 at the fast one, and the technology LEF's cut resistance. On the second pass's routed
+database the flow's extraction read the same worst setup path as sign-off to the picosecond (runs record
+"Second full pass", section Sign-off of the routed database).
+
+The pad list is taken from the database, not from the settings. For each pad cell (``sg13g2_IOPad*``,
+supply pads included) the physical session finds the ``bondpad_70x70`` that touches it, requires the bond
+pad's net to reach one of the pad cell's pins, and takes the port on that net as the signal. The edge and
+the slot follow from the pad cell's place, with slots counted as the floorplan cuts each edge. The session
+stops with an error if a pad cell stands off a slot, in a slot that ``pad_order`` plans for another pad, or
+without exactly one bond pad, or if the number of pads differs from the plan. A trial run of the physical
+session on the second pass's routed database (``build/flow/antenna.odb``, run route-3) wrote 82 pads in
+104 slots, as planned: 27 on the north edge, 23 on the east, 12 on the south and 20 on the west. With two
+output pads swapped in a copy of that database, it stopped on ``u_pad_rd_data_0 stands in slot 2 of the
+east edge, which is planned for rd_data_1``.
+
+Report excerpts
+---------------
+
+``make handoff-excerpts`` reads the folder that a sign-off run wrote (``SIGNOFF_OUT``, by default
+``build/signoff/trc_chip``, the folder of ``make signoff``) and writes short excerpts into
+``build/handoff/reports`` with ``flow/handoff_excerpts.py``:
+
+- ``timing_summary.txt``, the worst setup and hold slack, TNS and the number of failing endpoints for every
+  mode and corner of ``signoff/trc_chip.toml``;
+- ``paths_MODE_CORNER.txt``, the first setup and hold path of each path group, with the clock tree pins
+  left out;
+- ``power.txt``, ``ir_drop.txt``, ``drc.txt`` and ``lvs.txt``, each with the check's items and notes, and
+  the power figures, the drop on each supply net and the DRC markers by rule;
+- ``index.txt``, the run's verdict, the checksum of its ``report.json`` and what each section holds.
+
+A section whose report is missing or cannot be read stops the target with an error that names the
+section and the file, and no excerpt is written. A section whose check the run left out (``--only``) is
+written as ``not run``. The target then writes the checksum list again. ``make handoff`` removes the
+excerpts, because they belong to the database that their run judged, so ``make handoff-excerpts`` runs
+after it.
+
+We tried it on the sign-off run of the second pass's routed database, which ran the timing and layout
+checks only. It wrote the timing summary and the paths of both modes at all three corners, and marked
+power, IR drop, DRC and LVS as not run. In a copy of that run's folder without
+``timing/shift/fast_1p32V_m40C/hold.rpt`` it stopped on ``worst paths shift/fast_1p32V_m40C: ... hold.rpt
+is missing``, and it also stopped on a slack that was not a number, on a path report cut short, and on a
+``report.json`` that claimed that power had run.
+
+Clocks and modes
+================
+
+The three clocks enter through ``sg13g2_IOPadIn`` pads and are asynchronous to each other in functional
+use. Every port budget counts from the clock edge at the chip's clock pin.
+
+========= ================= ========= ======== ======================= =====================
+Clock     Pad               func      shift    Setup uncertainty (ns)  Hold uncertainty (ns)
+========= ================= ========= ======== ======================= =====================
+core_clk  south, slot 26    8.695 ns  40 ns    0.25                    0.05
+probe_clk north, slot 0     10 ns     40 ns    0.30                    0.05
+rd_clk    east, slot 12     20 ns     40 ns    0.50                    0.05
+========= ================= ========= ======== ======================= =====================
+
+The board's clock jitter must fit within this uncertainty, which is the only margin that the constraints
+hold for it. Each cell and net is derated by 5% early and late at every corner.
+
+Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0, and mode ``shift`` holds both at 1 and runs all
+three clocks at 25 MHz from one tester clock, in phase. Both modes keep the same bounds on the clock domain
+crossings, because the scan flops time their functional inputs in every mode. There are no generated or
+divided clocks.
+
+.. FIGURE: core_clk insertion delay from the pad at the slow corner (make check-targets)
+.. FIGURE: skew of the core_clk, probe_clk and rd_clk registers, slow and fast (make check-targets)
+
+Scan test
+=========
+
+The chip has twelve scan chains of muxed scan flops (``sg13g2_sdfrbpq_1``), each inside one clock domain.
+Chain k takes its input on ``probe_data[k]`` and gives its output on ``rd_data[k]``, so scan needs only the
+``test_mode`` and ``scan_en`` pads beyond the functional ones. Chains are stitched by location after
+placement.
+
+A tester shifts the chains as follows.
+
+1. Drive ``test_mode`` and ``scan_en`` high and keep them static. With ``test_mode`` high, ``rd_data[11:0]``
+   show the chain outputs, the three resets bypass their synchronizers, and every clock gate passes its
+   clock while ``scan_en`` is high. SRAM writes are held off while ``scan_en`` is high.
+2. Pulse ``rst_n`` low for at least one tester cycle and hold it high while shifting. In test mode the pad's
+   reset reaches every flop directly, so ``rst_n`` low clears all chains.
+3. Run ``core_clk``, ``probe_clk`` and ``rd_clk`` from one 40 ns tester clock, in phase.
+4. Drive chain k's bit on ``probe_data[k]`` 1.0 to 10.0 ns after each rising edge, and strobe
+   ``rd_data[k]`` 30 ns after it. The output holds until 2 ns after the next edge.
+
+A chain of length L shows on ``rd_data[k]`` the bit driven L cycles earlier, so a full load takes as many
+cycles as the longest chain. ``make scan-shift`` simulates exactly this sequence on the final netlist
+(``checks/scan_shift/scan_shift_tb.sv``), with ``probe_valid``, ``probe_cfg`` and ``rd_rdy`` held low.
+
+================ ========== ================== ================ =======
+Chain            Clock      Scan input         Scan output      Flops
+================ ========== ================== ================ =======
+0 to 3, 5 to 8   core_clk   probe_data[k]      rd_data[k]       1,135
+4                core_clk   probe_data[4]      rd_data[4]       1,134
+9                probe_clk  probe_data[9]      rd_data[9]       625
+10               probe_clk  probe_data[10]     rd_data[10]      624
+11               rd_clk     probe_data[11]     rd_data[11]      43
+================ ========== ================== ================ =======
+
+The lengths were read from the second pass's routed database (``build/flow/antenna.odb``, run route-3)
+by ``flow/check_scan.tcl``, which follows each chain back from its output mux to its ``probe_data`` pad.
+The 12 chains hold all 11,506 scan flops, and a full load takes 1,135 cycles, 45.4 us at 40 ns.
+
+.. FIGURE: chain lengths on final.odb (make final-scan-check), to confirm the table above
+.. FIGURE: result of make scan-shift on the final netlist
+
+Capture cycles (``test_mode`` high, ``scan_en`` low) are not a mode of the constraints, so the hand-off
+makes no timing claim for them.
+
+Board interfaces
+================
+
+The board must drive and accept the ports within these windows.
+
+=============================== =========== =========================================================
+Interface                       Clock       Board's side
+=============================== =========== =========================================================
+probe_data, probe_valid,        probe_clk   each input changes no earlier than 1.0 ns and settles no
+probe_cfg                                   later than 5.0 ns after the rising edge
+rd_rdy                          rd_clk      changes no earlier than 2.0 ns and settles no later than
+                                            9.0 ns after the rising edge
+rd_data, rd_valid               rd_clk      a beat settles within 12 ns of the edge that launches it
+                                            and holds until 2 ns after the next edge, at which the host
+                                            samples it with at most 8 ns of setup and 2 ns of hold
+rst_n                           none        asynchronous, low for at least 100 ns
+test_mode, scan_en              none        static, 0 in functional use
+probe inputs, rd_rdy (shift)    all, 40 ns  driven 1.0 to 10.0 ns after the edge
+rd_data, rd_valid (shift)       all, 40 ns  strobed 30 ns after the edge, held until 2 ns after the next
+=============================== =========== =========================================================
+
+Each window is at the chip's pins, with the clock edge at the chip's own clock pin, and holds the board's
+device and trace terms.
+
+The readout outputs are ``sg13g2_IOPadOut16mA`` pads and every timing figure for them is taken with a
+10 pF board load on each of ``rd_data`` and ``rd_valid``. A heavier load is not covered. The 10 pF lies
+above the pad's own capacitance and slew limits (2.1 pF, 1.2 ns), though within its delay tables, and
+sign-off accepts it at these pins with that reason. The inputs and clock pads are timed as driven by a
+strong driver (an ``sg13g2_buf_8``), and carry no board load.
+
+At the fast corner a readout output can reach its pin less than 2 ns after rd_clk, so the repair stage
+puts delay cells in front of an output pad wherever the fast corner needs them to hold the 2 ns minimum.
+The probe inputs' hold is met by delay cells at the input registers, against probe_clk's insertion.
+
+.. FIGURE: earliest change of rd_data and rd_valid after rd_clk at the pins, fast corner (output hold)
+.. FIGURE: latest settling of rd_data and rd_valid after rd_clk at the pins, slow corner (output setup)
+.. FIGURE: setup and hold slack of the probe inputs and rd_rdy, slow and fast corners
+
+Power and IR drop
+=================
+
+The core runs from VDD and VSS, the pad ring's drivers from IOVDD and IOVSS. The timing covers VDD from
+1.08 V to 1.32 V and IOVDD from 3.0 V to 3.6 V (the kit's slow and fast corners). The ring holds seven VDD,
+seven VSS, five IOVDD and five IOVSS pads, placed as ``trc_chip_pads.csv`` lists them. The east edge has
+I/O supply pads only, two pairs among the readout outputs.
+
+Power is sign-off's figure for the bench's sustained workload (100 M vectors/s with repeats in one set)
+on the final netlist with its parasitics, at the typical corner, in mode ``func`` at the signed-off clock
+periods. The static IR drop is computed at that power with the supply fed at the VDD and VSS pads'
+TopMetal2 pin shapes. It leaves out the pads' own current, and IOVDD and IOVSS are not analysed, because
+they feed no logic cell or macro. The limit is 3% on each rail. Since the chip is one level, the whole
+limit belongs to it and the package's drop is on top.
+
+.. FIGURE: total power on the workload and its split by kind and by group of cells (reports/power.txt)
+.. FIGURE: worst static drop on VDD and VSS in mV and %, reports/ir_drop.txt
+
+Planned against achieved offsets
+================================
+
+The macro clock pins run on early branches of the core_clk tree, so that the SRAM read captures and the
+data-in holds gain margin. An offset is the pins' clock latency minus the mean latency of the core_clk
+registers, negative meaning earlier, and each must lie within 150 ps of its plan at both corners.
+``make check-targets`` measures them on the final database with the same extraction as sign-off.
+
+=========== ================================================= ========
+Group       Pins                                              Plan
+=========== ================================================= ========
+dict_read   A_CLK of the four dictionary ways                 -0.15 ns
+dict_write  B_CLK of the four dictionary ways                 -0.10 ns
+store       A_CLK of the four trace banks and the signature   -0.15 ns
+            RAM
+=========== ================================================= ========
+
+.. FIGURE: achieved offsets of each group, slow and fast, as two more columns of the table above
+
+Open and waived items
+=====================
+
+Every check that sign-off runs and that does not pass stands in ``signoff/pending`` with its figure and its
+reason, and every target of our own in the same file under its own key. The hand-off carries the
+pending list of the final run as it stands.
+
+.. FIGURE: sign-off verdict of the final run, and its pending rows
+
+Sign-off accepts some conditions by a written reason in ``signoff/trc_chip.toml``, and these are not
+failures:
+
+- The 10 pF board load of the readout outputs lies within the pad's delay tables but above its pin limits,
+  so those pad pins' load is held to the tables' range and their slew is not judged.
+- The scan enables and scan inputs are wired after placement, and the stitch stage rebuilds the test-mode
+  muxes in front of ``rd_data[11:0]`` on the chains' last flops. The netlist is compared with the RTL with
+  ``scan_en`` and ``test_mode`` held at 0.
+- Each clock domain crossing is listed with its scheme: the Gray-coded FIFO pointers through two-flop
+  synchronizers, the reset synchronizers, the reset bypass in test mode, and the FIFO words qualified by the
+  synchronized write pointer.
+
+The DRC of the kit allows no waiver. Sign-off notes the kit's own ``Pad.fR`` markers, where the kit's bond
+pad meets its I/O cell, and does not count them, and ``reports/drc.txt`` lists them with the others. The
+antenna check cannot judge the inputs of ``bondpad_70x70`` and ``sg13g2_IOPadOut16mA``, whose LEF gives no
+gate area.
+
+The routing limit counts the bond pads' TopMetal2 port shapes as nets above Metal5, and the row
+``trc_chip:routing:top_layer`` stands in the pending list for it. No signal wire lies above Metal5.
+
+Known weaknesses
+================
+
+- The longest scan chain holds 1,135 flops, where the plan expected about 700, because the design has
+  11,506 flops against the plan's estimate. A full load takes 45.4 us at 40 ns.
+- Only shift is timed in test mode. Capture cycles have no constraints of their own.
+- The timing models are written in mode ``func`` only. A user of ``shift`` times with the netlist, the
+  SPEF and ``trc_chip_shift.sdc``.
+- The macro clock branches spread across their pins once routed, far more than the tree stage estimated,
+  which makes the offset targets hard to hold at the slow corner.
+- The post-route repair's incremental route has not ended clean on either pass, because nets that keep
+  their wires have no guides and cannot move.
+- The cell count is 54% above the first estimate (specification, Size).
+- In one of four trial runs on the second pass's database, the fast session stopped after
+  ``write_timing_model`` had written a complete file, with ``invalid command name "f/trc_chip_fast.lib"``.
+  The file equalled those of the three runs that ended cleanly, and the error did not come back. make stops
+  on it, so a repeat of ``make handoff`` is the remedy.
+
+.. FIGURE: state of each weakness above at the final run, and any new one
