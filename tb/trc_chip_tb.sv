@@ -1663,6 +1663,96 @@ module trc_chip_tb;
       stop_capture();
       finish_capture(4'b1000, drops);
       expect_packet_errors(errors_expected, "the packet run");
+
+      queue_overfill();
+    endtask
+
+    // PACKET QUEUE OVERFILL
+    function automatic logic [31:0] burst_value(int packet, int offset);
+      logic [31:0] value;
+      value = {4'hC, 12'(packet), 8'(packet), 8'(offset)};
+      if (offset % 4 == 2) value[31:16] = 16'd0;
+      return value;
+    endfunction
+
+    task automatic write_burst(int packet);
+      logic [31:0] values [$];
+      for (int i = 0; i < 8; i++) values.push_back(burst_value(packet, i));
+      write_registers(REGISTER_COMPARATORS, values);
+    endtask
+
+    // Reads of eight registers alternate with writes of eight at the full probe rate. Each read that fits the
+    // response buffer holds the queue for eight core cycles, and with rd_clk at 8.8 ns most of them fit, so the
+    // 32-word queue fills and a packet that would overfill it must be discarded whole. At the stated 50 MHz
+    // the answers leave too slowly for that.
+    task automatic queue_overfill();
+      logic [31:0] value;
+      logic [31:0] errors_before;
+      int ids [$];
+      int answered;
+      int discarded;
+      int last_packet;
+
+      step = "packet queue overfill";
+      ready_mode = READY_ALWAYS;
+      read_period = 8.8;
+      write_registers(REGISTER_COMPARATORS + 8'd8, {32'hA5A5_0008, 32'hA5A5_0009, 32'h0000_000A, 32'd0,
+                                                     32'hA5A5_000C, 32'hA5A5_000D, 32'h0000_000E});
+      write_burst(0);
+      read_register(REGISTER_PACKET_ERROR_COUNT, errors_before);
+
+      ids = {};
+      for (int packet = 1; packet <= 30; packet++) begin
+        int id;
+        request_read(REGISTER_COMPARATORS, 8, id, 1'b1);
+        ids.push_back(id);
+        write_burst(packet);
+      end
+      idle(ARM_GAP);
+      settle_reads();
+
+      // ANSWERS
+      // Every answer shows one whole write packet, never an older one than the answer before it.
+      answered = 0;
+      last_packet = 0;
+      foreach (ids[n]) begin
+        int packet;
+        if (!requests[ids[n]].done) continue;
+        answered++;
+        packet = requests[ids[n]].values[0][15:8];
+        if (packet < last_packet || packet > 30)
+          fail($sformatf("answer %0d shows write %0d after write %0d", answered, packet, last_packet));
+        for (int i = 0; i < 8; i++) begin
+          if (i % 4 == 3) continue;
+          if (requests[ids[n]].values[i] !== burst_value(packet, i)) begin
+            fail($sformatf("answer %0d gives register 0x%02h as %08h, not the value %08h of write %0d", answered,
+                           REGISTER_COMPARATORS + i, requests[ids[n]].values[i], burst_value(packet, i), packet));
+            break;
+          end
+        end
+        last_packet = packet;
+      end
+      if (answered == 0) fail("no read of the burst was answered");
+
+      read_register(REGISTER_PACKET_ERROR_COUNT, value);
+      discarded = value - errors_before;
+      if (discarded < 1 || discarded > 60)
+        fail($sformatf("PACKET_ERROR_COUNT rose by %0d in a burst of 60 packets that overfills the queue", discarded));
+
+      // A packet that lost its header to the overfill would write past the burst's registers.
+      step = "framing after the overfill";
+      begin
+        logic [31:0] values [8];
+        read_registers(REGISTER_COMPARATORS + 8'd8, 8, values);
+        for (int i = 0; i < 8; i++)
+          if (i % 4 != 3)
+            expect_equal(values[i], shadow[REGISTER_COMPARATORS + 8 + i],
+                         $sformatf("register 0x%02h next to the burst", REGISTER_COMPARATORS + 8 + i));
+      end
+      write_burst(31);
+      read_register(REGISTER_COMPARATORS + 8'd4, value);
+      expect_equal(value, burst_value(31, 4), "MASK_1 after the overfill");
+      $display("queue overfill: %0d of 30 reads answered, %0d packets discarded", answered, discarded);
     endtask
 
     // RUN: EARLY STOP
