@@ -64,7 +64,8 @@
       "+test=early_stop +read_period_ns=8.8",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7 +read_period_ns=8.8",
       "+test=workload",
-      "+test=no_stall +probe_period_ns=8.8 +read_period_ns=8.8"
+      "+test=no_stall +probe_period_ns=8.8 +read_period_ns=8.8",
+      "+test=test_mode +read_period_ns=8.8"
     ]
   },
   "spec": "spec/trc_chip.rst",

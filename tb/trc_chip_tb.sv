@@ -2089,6 +2089,88 @@ module trc_chip_tb;
       read_register(REGISTER_OVERFLOW_COUNT, value);
       expect_equal(value, 0, "OVERFLOW_COUNT with probe_clk near core_clk");
     endtask
+
+    // RUN: TEST MODE
+    // In test mode rd_data[11:0] carry the scan outputs, so registers are read only with test_mode low. While
+    // scan_en is high the scan flops of a netlist shift, so only a reset brings the chip back, and what a
+    // shift must leave behind is the SRAM contents.
+    task automatic run_test_mode();
+      logic [31:0] value;
+      logic [8:0] sets [4];
+      logic [31:0] shifted [$];
+      trc_coder plan;
+
+      ready_mode = READY_ALWAYS;
+
+      // The resets bypass their synchronizers, so the probe port takes a beat on the first edge after rst_n rises.
+      step = "reset bypass in test mode";
+      idle(ARM_GAP);
+      test_mode = 1'b1;
+      park_probe();
+      reset_chip();
+      probe_valid = 1'b1;
+      probe_cfg = 1'b0;
+      probe_data = fresh_vector();
+      unpark_probe();
+      for (int i = 1; i < 6; i++) send_vector(fresh_vector());
+      idle(4);
+      test_mode = 1'b0;
+      idle(ARM_GAP);
+      read_register(REGISTER_DROP_COUNT, value);
+      expect_equal(value, 6, "DROP_COUNT for six vectors from the first probe_clk edge after a reset in test mode");
+
+      // Four sets are filled, then shift runs while new vectors of the same sets come in, and a reset in
+      // test mode ends it. An empty capture then drains the dictionary ways as the shift left them.
+      step = "SRAM writes held in scan shift";
+      foreach (sets[i]) sets[i] = 9'(128 * i + $urandom % 128);
+      configure(0, 0, 12, 0);
+      start_capture();
+      plan = new();
+      for (int way = 0; way < WAYS; way++) begin
+        foreach (sets[i]) begin
+          logic [31:0] vector;
+          vector = vector_in_set(sets[i], 23'($urandom));
+          void'(plan.code(vector, 1'b0));
+          send_vector(vector);
+        end
+      end
+      idle(ARM_GAP);
+
+      monitor_on = 1'b0;
+      @(negedge core_clk);
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      shifted = {};
+      for (int i = 0; i < 24; i++) begin
+        shifted.push_back(vector_in_set(sets[i % 4], 23'($urandom)));
+        send_vector(shifted[i]);
+      end
+      idle(4);
+      rst_n = 1'b0;
+      #(20.0);
+      scan_en = 1'b0;
+      test_mode = 1'b0;
+      monitor_on = 1'b1;
+      reset_chip();
+      wait_first_beat();
+
+      configure(0, 0, 12, 0);
+      start_capture();
+      stop_capture();
+      finish_capture(0, 0);
+      foreach (sets[i]) begin
+        for (int way = 0; way < WAYS; way++) begin
+          logic [31:0] seen;
+          string origin;
+          seen = drain_dictionary[sets[i]][way];
+          origin = "";
+          foreach (shifted[n]) if (seen === shifted[n]) origin = ", a vector sent during the shift";
+          if (seen !== plan.entry[sets[i]][way])
+            fail($sformatf("dictionary set %0d way %0d holds %08h after a shift, written %08h before it%s", sets[i], way,
+                           seen, plan.entry[sets[i]][way], origin));
+        end
+      end
+    endtask
   endclass
 
   trc_bench bench = new();
@@ -2195,6 +2277,7 @@ module trc_chip_tb;
       "reset": bench.run_reset();
       "workload": bench.run_workload();
       "no_stall": bench.run_no_stall();
+      "test_mode": bench.run_test_mode();
       default: bench.fail($sformatf("unknown test '%s'", test));
     endcase
 
