@@ -134,3 +134,182 @@ codes is a plain literal. Built with set 385's fresh bit 3 forced to 0 it fails:
 With the step, the mutant check caught 30 of 30 in the general draw (mutant 0 was now proved equivalent)
 and 17 of 20 in control logic, with mutants 90, 105 and 108 left as above, in 341 s under load.
 ``rtl_simulation_s`` read 26.6 s under load; the step adds 6.8% of simulated time.
+
+Answers to the last three survivors
+===================================
+
+Three control mutants were left on the frozen RTL: 90 (the parser's queue-room flag stuck at 1), 105 (the
+write hold on scan_en of trace bank 0 stuck open) and 108 (tok_length bit 2 stuck at 1). We added two
+tests to the bench and argued the other two from the RTL.
+
+- The ``packets`` run ends with a queue overfill step. Reads of eight comparator registers alternate with
+  writes of eight at the full probe rate while rd_clk runs at 8.8 ns, 30 of each. Each answer must show one
+  whole write packet and never an older one than the answer before it, PACKET_ERROR_COUNT must rise, the
+  registers next to the written range must keep their values, and a write after the burst must take
+  effect. On the real RTL 25 of the 30 reads are answered and 5 packets are discarded.
+- A new run, ``test_mode``, holds test_mode high through a reset with probe_clk stopped and sends six
+  vectors from the first probe_clk edge after rst_n rises. The bypassed synchronizers must let the first
+  one in, so DROP_COUNT must read 6 (functional mode loses the first two). It then fills four dictionary
+  sets, raises test_mode and scan_en over a running capture while 24 new vectors of those sets arrive, and
+  ends the shift with a reset in test mode. The drain of an empty capture after the reset sends every
+  dictionary entry, valid or not, and the 16 entries must hold what was written before the shift.
+
+Registers are read only with test_mode low, because rd_data[11:0] carry the scan outputs in test mode.
+The run must also hold on the stitched netlist, whose scan flops shift while scan_en is high. We checked
+this on our own Verilator build of the flattened routed netlist that an earlier gate-level check had
+written: ``test_mode`` passed from two random starts and from all ones, and ``packets`` from one random
+start. The gate-level check of the sign-off command has not run on these commits.
+
+What each survivor does now
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Finding
+   * - 90
+     - the parser's queue-room flag stuck at 1
+     - Caught by ``packets``. No packet is discarded, and a write whose header was overwritten in the full
+       queue spills into the comparator registers next to the burst's range.
+   * - 105
+     - the write hold on scan_en of trace bank 0 stuck open
+     - Survives. No run that also holds on the stitched netlist can show it, as argued below.
+   * - 108
+     - tok_length bit 2 stuck at 1
+     - Survives and is equivalent, as argued below.
+
+The run's lines for mutant 90::
+
+   BENCH FAIL 238140.9 ns [packet queue overfill] PACKET_ERROR_COUNT rose by 0 in a burst of 60 packets
+   that overfills the queue
+   BENCH FAIL 238519.3 ns [framing after the overfill] register 0x18 next to the burst is 0xc01a1a01,
+   expected 0xa5a50008
+
+The ``test_mode`` checks were each seen to fail once, on scratch copies of ``rtl/`` outside the repository
+with one line changed. With the dictionary ways' write hold opened (``write_active = write_enable`` in
+``trc_sram_2p_512x32``) all 16 entries fail, for example ``dictionary set 25 way 0 holds 0a4e1581 after a
+shift, written 5512706f before it, a vector sent during the shift``. With the probe_clk reset synchronizer's
+test_mode input tied low, DROP_COUNT reads 4. With bank 0's hold opened as mutant 105 does, the run passes.
+
+Parser queue and legal traffic
+------------------------------
+
+The overfill step runs rd_clk at 8.8 ns, above the specification's 50 MHz, so it tests the discard rule
+rather than normal operation. The mutant changes the parser only when a configuration beat arrives with
+32 words already queued, and the real RTL then discards the packet. Legal traffic that reached this point
+would therefore break the specification's statement that the queue holds every packet that legal traffic
+can leave waiting, so a test of legal traffic could only pass on the real RTL by leaving the mutant alone.
+
+We measured the fill on a scratch bench outside the repository that reads ``queue_used`` at each push,
+with probe_clk at 10 ns, core_clk at 8.695 ns and rd_rdy always high.
+
+=========================================================== ========= ===============================
+Traffic                                                     rd_clk    Deepest fill (words)
+=========================================================== ========= ===============================
+a read of 1 to 8 registers, then 0 to 3 writes of 8, looped 20 ns     15
+random reads and writes of 1 to 8 registers, 6 seeds        20 ns     17
+1 to 4 reads of 4 to 8 registers after a gap, 4 writes of 8 20 ns     11
+a read of 6 to 8 registers, then 1 to 3 writes of 8, looped 16 ns     19
+the same                                                    12 ns     32, packets discarded
+the same                                                    8.8 ns    32, first discard after 1.6 us
+=========================================================== ========= ===============================
+
+The reason lies in the rates. The queue pops one word per core cycle except while an accepted read takes
+its registers, one cycle per register, and a read is accepted only if its answer fits the 16-word response
+buffer. Held reads are therefore paid for by answer words leaving through the 16-beat readout FIFO, at
+most 0.22 words per core cycle at 50 MHz, while a write of eight brings at most 0.78 words per core cycle
+and every read takes two probe cycles from the writes. On average the queue then shrinks by about 0.04
+words per core cycle, and it grows only while the response buffer and the readout FIFO take up their free
+room. That transient bounds the fill at about 31 words, once the open packet (up to 9 words) and the
+FIFO's latency are allowed for. The average turns to growth for rd_clk periods below about 16 ns, which
+agrees with the table. Because the bound lies only one word under 32, we count this as strong evidence
+and not as a proof.
+
+Mutant 105
+----------
+
+The mutant changes the chip only in a core_clk cycle with scan_en high in which the packer writes bank 0.
+On the stitched netlist every such edge shifts the core's scan chains. Gate-level simulation runs every
+bench run on that netlist, so a run has to reset the chip after a shift before it judges anything. After
+the reset the trace ring cannot show what bank 0 held. ARM clears the ring, and the drain sends only the
+words that the capture after the reset has written, plus at most word 511 of a segment closed with fewer
+than 68 bits left. That word lies in bank 3, since word w of a segment is in bank w mod 4. The signature
+store behaves the same way. The dictionary is different because its drain sends every entry, so the
+``test_mode`` run checks the write hold there. Catching mutant 105 takes a look at the trace banks' write
+enables during shift. The scan shift simulation of the stitched netlist (``make scan-shift``) could watch
+them, but it does not yet.
+
+Mutant 108
+----------
+
+``tok_length`` is loaded with ``code_length`` on every core_clk edge without an enable, and
+``code_length`` is 12, 36 or 68 on every path of its ``always_comb`` in ``trc_dict_segment``. Bit 2 is
+therefore 1 after the first edge that follows reset. It is 0 only while core reset holds the register
+and until that first edge. In that time ``tok_valid`` is 0 too, because it is reset and then loaded from
+``l2_valid``, which is also reset. The packer is the only reader of ``tok_length``, and every use is
+qualified by ``tok_valid``: the word loads, the completed-word and second-word writes, and the open-word
+update. The mutant is therefore equivalent. The tool reports it as a survivor because its proof did not
+finish within the time it allows.
+
+Run and figures
+---------------
+
+We ran ``signoff run signoff/trc_chip.toml --only lock,design,bench,coverage,mutants -j 2`` on commit
+``dd2cf50`` while the flow ran beside it (load average 12 to 20 on 15 cores)::
+
+   FAIL  lock         1 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        17 of 17 items passed, 160 s
+   PASS  coverage     3 of 3 items passed, 161 s
+   PASS  mutants      2 of 2 items passed, 934 s
+
+The lock check failed because the ``signoff/trc_chip.limits.toml`` committed on this branch is older than
+the locked copy. None of the other checks reads the changed limits. The draw is the same as before. The
+``test_mode`` run is the shortest, and it is now the first run to fail on 28 of the 48 mutants caught. The
+mutation time grew with the machine's load, since the bench check took 160 s against 50 s in the earlier
+run for the same work apart from the new run.
+
+In the table, the mutant figures and ``rtl_simulation_s`` before are those of the last run above, with
+the fresh replacement step. Coverage and simulated time before were measured on ``ba980c1``, whose bench
+and RTL are the same as in that run.
+
+================================= ====================== ======================
+Figure                            Before                 After (``dd2cf50``)
+================================= ====================== ======================
+General draw caught               30 of 30               30 of 30
+Control draw caught               17 of 20               18 of 20
+Lines covered                     877 of 879             877 of 879
+Branches covered                  380 of 388             382 of 388
+Simulated time, all runs          3,161 us               3,210 us
+``rtl_simulation_s``              26.6 s under load      27.2 s under load
+================================= ====================== ======================
+
+The ``test_mode`` run covers the two branches that were missing on the scan output mux and the reset
+bypass. The two new pieces add 49 us, or 1.6%, to the simulated time. The per-run times below come from
+the bench check of the same run. Unchanged runs vary by up to 50% from one run to the next on this
+machine. Alternating runs of the two commits' binaries took 23.5 and 25.9 s before against 21.3 and
+22.7 s after, so the difference is within that noise.
+
+============= ========= ================
+Run           Time (s)  Simulated (us)
+============= ========= ================
+registers     2.3       238
+capture       2.7       295
+bypass        2.7       275
+loops         3.9       462
+overflow      0.8       56
+fill          4.9       616
+packets       2.9       241 (234 before)
+early_stop    2.7       300
+reset         1.7       261
+workload      2.1       286
+no_stall      0.8       138
+test_mode     0.4       42
+============= ========= ================
+
+Not checked: the clock gates' pass-through under scan_en and the reset bypass of the core_clk and rd_clk
+domains have no effect at the ports that the RTL and the stitched netlist share. The first is covered on
+the netlist by the scan shift simulation, and the second by nothing. The write hold of the trace banks and
+the signature store is not checked, as explained under mutant 105.
