@@ -1663,6 +1663,96 @@ module trc_chip_tb;
       stop_capture();
       finish_capture(4'b1000, drops);
       expect_packet_errors(errors_expected, "the packet run");
+
+      queue_overfill();
+    endtask
+
+    // PACKET QUEUE OVERFILL
+    function automatic logic [31:0] burst_value(int packet, int offset);
+      logic [31:0] value;
+      value = {4'hC, 12'(packet), 8'(packet), 8'(offset)};
+      if (offset % 4 == 2) value[31:16] = 16'd0;
+      return value;
+    endfunction
+
+    task automatic write_burst(int packet);
+      logic [31:0] values [$];
+      for (int i = 0; i < 8; i++) values.push_back(burst_value(packet, i));
+      write_registers(REGISTER_COMPARATORS, values);
+    endtask
+
+    // Reads of eight registers alternate with writes of eight at the full probe rate. Each read that fits the
+    // response buffer holds the queue for eight core cycles, and with rd_clk at 8.8 ns most of them fit, so the
+    // 32-word queue fills and a packet that would overfill it must be discarded whole. At the stated 50 MHz
+    // the answers leave too slowly for that.
+    task automatic queue_overfill();
+      logic [31:0] value;
+      logic [31:0] errors_before;
+      int ids [$];
+      int answered;
+      int discarded;
+      int last_packet;
+
+      step = "packet queue overfill";
+      ready_mode = READY_ALWAYS;
+      read_period = 8.8;
+      write_registers(REGISTER_COMPARATORS + 8'd8, {32'hA5A5_0008, 32'hA5A5_0009, 32'h0000_000A, 32'd0,
+                                                     32'hA5A5_000C, 32'hA5A5_000D, 32'h0000_000E});
+      write_burst(0);
+      read_register(REGISTER_PACKET_ERROR_COUNT, errors_before);
+
+      ids = {};
+      for (int packet = 1; packet <= 30; packet++) begin
+        int id;
+        request_read(REGISTER_COMPARATORS, 8, id, 1'b1);
+        ids.push_back(id);
+        write_burst(packet);
+      end
+      idle(ARM_GAP);
+      settle_reads();
+
+      // ANSWERS
+      // Every answer shows one whole write packet, never an older one than the answer before it.
+      answered = 0;
+      last_packet = 0;
+      foreach (ids[n]) begin
+        int packet;
+        if (!requests[ids[n]].done) continue;
+        answered++;
+        packet = requests[ids[n]].values[0][15:8];
+        if (packet < last_packet || packet > 30)
+          fail($sformatf("answer %0d shows write %0d after write %0d", answered, packet, last_packet));
+        for (int i = 0; i < 8; i++) begin
+          if (i % 4 == 3) continue;
+          if (requests[ids[n]].values[i] !== burst_value(packet, i)) begin
+            fail($sformatf("answer %0d gives register 0x%02h as %08h, not the value %08h of write %0d", answered,
+                           REGISTER_COMPARATORS + i, requests[ids[n]].values[i], burst_value(packet, i), packet));
+            break;
+          end
+        end
+        last_packet = packet;
+      end
+      if (answered == 0) fail("no read of the burst was answered");
+
+      read_register(REGISTER_PACKET_ERROR_COUNT, value);
+      discarded = value - errors_before;
+      if (discarded < 1 || discarded > 60)
+        fail($sformatf("PACKET_ERROR_COUNT rose by %0d in a burst of 60 packets that overfills the queue", discarded));
+
+      // A packet that lost its header to the overfill would write past the burst's registers.
+      step = "framing after the overfill";
+      begin
+        logic [31:0] values [8];
+        read_registers(REGISTER_COMPARATORS + 8'd8, 8, values);
+        for (int i = 0; i < 8; i++)
+          if (i % 4 != 3)
+            expect_equal(values[i], shadow[REGISTER_COMPARATORS + 8 + i],
+                         $sformatf("register 0x%02h next to the burst", REGISTER_COMPARATORS + 8 + i));
+      end
+      write_burst(31);
+      read_register(REGISTER_COMPARATORS + 8'd4, value);
+      expect_equal(value, burst_value(31, 4), "MASK_1 after the overfill");
+      $display("queue overfill: %0d of 30 reads answered, %0d packets discarded", answered, discarded);
     endtask
 
     // RUN: EARLY STOP
@@ -1999,6 +2089,88 @@ module trc_chip_tb;
       read_register(REGISTER_OVERFLOW_COUNT, value);
       expect_equal(value, 0, "OVERFLOW_COUNT with probe_clk near core_clk");
     endtask
+
+    // RUN: TEST MODE
+    // In test mode rd_data[11:0] carry the scan outputs, so registers are read only with test_mode low. While
+    // scan_en is high the scan flops of a netlist shift, so only a reset brings the chip back, and what a
+    // shift must leave behind is the SRAM contents.
+    task automatic run_test_mode();
+      logic [31:0] value;
+      logic [8:0] sets [4];
+      logic [31:0] shifted [$];
+      trc_coder plan;
+
+      ready_mode = READY_ALWAYS;
+
+      // The resets bypass their synchronizers, so the probe port takes a beat on the first edge after rst_n rises.
+      step = "reset bypass in test mode";
+      idle(ARM_GAP);
+      test_mode = 1'b1;
+      park_probe();
+      reset_chip();
+      probe_valid = 1'b1;
+      probe_cfg = 1'b0;
+      probe_data = fresh_vector();
+      unpark_probe();
+      for (int i = 1; i < 6; i++) send_vector(fresh_vector());
+      idle(4);
+      test_mode = 1'b0;
+      idle(ARM_GAP);
+      read_register(REGISTER_DROP_COUNT, value);
+      expect_equal(value, 6, "DROP_COUNT for six vectors from the first probe_clk edge after a reset in test mode");
+
+      // Four sets are filled, then shift runs while new vectors of the same sets come in, and a reset in
+      // test mode ends it. An empty capture then drains the dictionary ways as the shift left them.
+      step = "SRAM writes held in scan shift";
+      foreach (sets[i]) sets[i] = 9'(128 * i + $urandom % 128);
+      configure(0, 0, 12, 0);
+      start_capture();
+      plan = new();
+      for (int way = 0; way < WAYS; way++) begin
+        foreach (sets[i]) begin
+          logic [31:0] vector;
+          vector = vector_in_set(sets[i], 23'($urandom));
+          void'(plan.code(vector, 1'b0));
+          send_vector(vector);
+        end
+      end
+      idle(ARM_GAP);
+
+      monitor_on = 1'b0;
+      @(negedge core_clk);
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      shifted = {};
+      for (int i = 0; i < 24; i++) begin
+        shifted.push_back(vector_in_set(sets[i % 4], 23'($urandom)));
+        send_vector(shifted[i]);
+      end
+      idle(4);
+      rst_n = 1'b0;
+      #(20.0);
+      scan_en = 1'b0;
+      test_mode = 1'b0;
+      monitor_on = 1'b1;
+      reset_chip();
+      wait_first_beat();
+
+      configure(0, 0, 12, 0);
+      start_capture();
+      stop_capture();
+      finish_capture(0, 0);
+      foreach (sets[i]) begin
+        for (int way = 0; way < WAYS; way++) begin
+          logic [31:0] seen;
+          string origin;
+          seen = drain_dictionary[sets[i]][way];
+          origin = "";
+          foreach (shifted[n]) if (seen === shifted[n]) origin = ", a vector sent during the shift";
+          if (seen !== plan.entry[sets[i]][way])
+            fail($sformatf("dictionary set %0d way %0d holds %08h after a shift, written %08h before it%s", sets[i], way,
+                           seen, plan.entry[sets[i]][way], origin));
+        end
+      end
+    endtask
   endclass
 
   trc_bench bench = new();
@@ -2105,6 +2277,7 @@ module trc_chip_tb;
       "reset": bench.run_reset();
       "workload": bench.run_workload();
       "no_stall": bench.run_no_stall();
+      "test_mode": bench.run_test_mode();
       default: bench.fail($sformatf("unknown test '%s'", test));
     endcase
 
