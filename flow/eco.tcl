@@ -1,5 +1,10 @@
 source flow/load.tcl
-load_stage antenna
+# The first repair starts on the routed database, a second one on the first one's result.
+set start antenna
+if {[info exists ::env(ECO_START)]} {
+  set start $::env(ECO_START)
+}
+load_stage $start
 # Name, master, place and orientation of every cell on a net, to find the nets that the repair touched.
 proc net_signature {net} {
   set cells {}
@@ -20,7 +25,7 @@ proc report_slack {label} {
 
 # EXTRACTED TIMING
 # The routes were extracted in a session of their own (flow/extract.tcl).
-read_routes $flow_build/eco/antenna.spef
+read_routes $flow_build/eco/$start.spef
 report_slack "Routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_build/reports/eco_electrical_before.rpt
 
@@ -200,10 +205,10 @@ puts "Macro clock pin changes: $clock_changes"
 # placement until they are routed again.
 
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $flow_max_wire_length
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 report_slack "Repaired, partly estimated"
 
 # Only new and resized cells move in legalization, so that the wires of every other net stay valid.

@@ -66,21 +66,25 @@ if {$violations > 0} {
   exit
 }
 
+write_db $eco/route_$round.odb
+
 # ANTENNA REPAIR
-# In the same session as the route, so that the router mends only the nets with new diodes. The fill goes
-# in only after the diodes.
-if {[check_antennas -report_file $flow_build/reports/antenna_eco.rpt] > 0} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+# In the same session as the route, so that the router mends only the nets with new diodes. Each round
+# inserts diodes once, as the repair advises on detailed routes, and a net that its new wiring breaks again
+# gets the next round. The fill goes in only after the diodes.
+set antenna_rounds 0
+while {[check_antennas -report_file $flow_build/reports/antenna_eco.rpt] > 0} {
+  if {[incr antenna_rounds] > 3} {
+    error "antenna violations remain after three rounds of repair"
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   detailed_placement
-  set report $flow_build/reports/eco_drc_antenna.rpt
+  set report $flow_build/reports/eco_drc_antenna_$antenna_rounds.rpt
   detailed_route -output_drc $report -verbose 1
   set violations [llength [regexp -all -inline {violation type:} [read [set file [open $report]]]]]
   close $file
   if {$violations > 0} {
-    error "the antenna round left $violations router violations"
-  }
-  if {[check_antennas -report_file $flow_build/reports/antenna_eco.rpt] > 0} {
-    error "antenna violations remain after repair"
+    error "antenna round $antenna_rounds left $violations router violations"
   }
 }
 

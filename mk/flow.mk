@@ -86,20 +86,31 @@ $(FLOW_BUILD)/antenna.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/route.log flow/route.tcl
 
 # POST-ROUTE REPAIR
-# Repair on the extracted routes, then rounds of incremental routing until the router ends clean. A round
-# that does not lower the violation count stops the run.
+# Two repairs on the extracted routes, the second on the first one's extracted result, each followed by
+# rounds of incremental routing until the router ends clean. A round that does not lower the violation
+# count stops the run.
+ECO_PASSES := 1 2
 ECO_ROUNDS := 1 2 3 4 5
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/antenna.odb flow/eco.tcl flow/eco_route.tcl flow/eco_pick.py flow/extract.tcl flow/eco_report.tcl flow/picture.py $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
-	rm -f $@ $(FLOW_BUILD)/eco/route_*.odb $(FLOW_BUILD)/eco/violations_*
+	rm -f $@ $(FLOW_BUILD)/repaired_*.odb
 	EXTRACT_STAGE=antenna $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/extract.log flow/extract.tcl
-	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/eco.log flow/eco.tcl
-	for round in $(ECO_ROUNDS); do \
-	  ECO_ROUND=$$round $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/eco_route_$$round.log flow/eco_route.tcl || exit 1; \
-	  if [ -f $@ ]; then break; fi; \
-	done; \
-	test -f $@ || { echo "the post-route repair did not end clean in $(words $(ECO_ROUNDS)) rounds"; exit 1; }
-	EXTRACT_STAGE=final $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/extract_final.log flow/extract.tcl
+	start=antenna; \
+	for pass in $(ECO_PASSES); do \
+	  rm -f $(FLOW_BUILD)/eco/route_*.odb $(FLOW_BUILD)/eco/violations_*; \
+	  ECO_START=$$start $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/eco_$$pass.log flow/eco.tcl || exit 1; \
+	  for round in $(ECO_ROUNDS); do \
+	    ECO_ROUND=$$round $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/eco_$${pass}_route_$$round.log flow/eco_route.tcl || exit 1; \
+	    if [ -f $@ ]; then break; fi; \
+	  done; \
+	  test -f $@ || { echo "repair $$pass did not route clean in $(words $(ECO_ROUNDS)) rounds"; exit 1; }; \
+	  EXTRACT_STAGE=final $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/extract_$$pass.log flow/extract.tcl || exit 1; \
+	  if [ $$pass != $(lastword $(ECO_PASSES)) ]; then \
+	    start=repaired_$$pass; \
+	    mv $@ $(FLOW_BUILD)/$$start.odb; \
+	    for corner in nominal slow fast; do mv $(FLOW_BUILD)/eco/final.spef.$$corner $(FLOW_BUILD)/eco/$$start.spef.$$corner; done; \
+	  fi; \
+	done
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/eco_report.log flow/eco_report.tcl
 	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/final.def doc/images/routed.png
 
