@@ -179,6 +179,114 @@ dict_write  -0.10   -0.14             -0.03 to -0.06     B_CLK of the four ways
 store       -0.15   -0.20             -0.04 to -0.09     A_CLK of the four trace banks and the signature RAM
 =========== ======= ================= ================== ===========================================
 
+Offset sweep
+============
+
+The sweep asks how far each group's clock can move before a path at its macros fails, at each corner, and
+so where its plan can stand. The figures below come from the second pass's routed database (run route-3,
+``build/flow/antenna.odb``, before post-route repair) with its extraction as sign-off extracts it
+(``build/flow/eco/antenna.spef``). The full tables are generated into ``spec/offset_sweep.rst`` by
+``make offset-sweep``, and the planned against achieved table into ``spec/offset_table.rst`` and
+``doc/offset_table.md`` by ``make offset-table``. Both targets take ``OFFSET_DATABASE`` and ``OFFSET_SPEF``
+and default to ``build/flow/final.odb`` and ``build/flow/eco/final.spef``, so they are run again on the
+final database.
+
+Method
+------
+
+- Each session loads one corner, as sign-off times one corner at a time, and times mode func with the
+  constraints as sign-off reads them (scan_en held at 0). The design is loaded once and every step is an
+  incremental update, so a corner takes one to two minutes.
+- A step places every pin of one group at the step's offset, from -0.45 to +0.15 ns in steps of 50 ps, and
+  leaves the other groups as routed. The wire from the branch's last buffer into each pin gets its computed
+  delay plus the difference between the step and the pin's routed offset. The derates act on that delay as
+  on any other, so the pin's midway arrival moves by exactly that difference (checked to 1 ps at every
+  step), and the tree above keeps its propagated arrival and its common-path credit.
+- We did not use ``set_clock_latency`` on the pins. OpenSTA makes the clock ideal at such a pin, which
+  drops the 5% derate and the common-path credit there. On way 0's A_CLK, set to its own routed arrival, it
+  moved the read setup slack from +0.828 to +0.852 ns with no change of arrival.
+- Six checks are timed for each pin: read setup and hold from the macro outputs to the registers, control
+  setup and hold into the address and enables, and data setup and hold into the data and bit-mask pins.
+  A slack moves by 1.05 ns per ns of offset where the macro's late arrival counts (read setup, input hold)
+  and by 0.95 ns where its early arrival counts. The routed slack of every pin lies on its swept line
+  within 1 ps, and the generator stops if one is more than 10 ps off.
+- The window of a group is the range of offsets in which all its checks have zero or more slack. Hold
+  repair sized the delay cells on the macro inputs for the routed offsets, so a hold edge is where the
+  present cells run out, not a limit of the design. An edge past the end of the sweep is extrapolated
+  below from the last step's slack and its slope, and is marked as such.
+
+Results
+-------
+
+Slack in ns at the plan, and the edges of each window with the check that closes them:
+
+=========== ======== ================================= ===========================================
+Group       Corner   Worst at the plan                 Window
+=========== ======== ================================= ===========================================
+dict_read   slow     +0.564 read setup (way 0)         wider than the sweep
+dict_read   fast     +0.372 control hold (way 1)       wider than the sweep
+dict_write  slow     -0.161 data hold (way 0 B_DIN)    up to -0.253 (data hold)
+dict_write  fast     -0.026 data hold (way 0 B_DIN)    up to -0.124 (data hold)
+store       slow     -0.020 data hold (signature RAM)  up to -0.169 (data hold)
+store       fast     +0.086 data hold (signature RAM)  up to -0.068 (data hold)
+=========== ======== ================================= ===========================================
+
+What limits each group:
+
+- dict_read is not limited within the sweep. Read capture into ``rdata_q`` is its late edge at the slow
+  corner: +0.564 ns at the plan, falling to +0.249 ns at +0.15 ns, so it closes near +0.39 ns
+  (extrapolated). At the fast corner the hold of the L0 address at A_ADDR closes near +0.20 ns
+  (extrapolated). The early side is open by more than a nanosecond. The plan's -0.15 ns buys read capture
+  about 0.16 ns against a zero offset, and nothing else in the group needs it.
+- dict_write is closed on the late side by the hold of ``l2_vector`` at B_DIN, at -0.253 ns slow and
+  -0.124 ns fast, and the slow corner is the worse one here because the macro's data-in hold is 1.03 ns
+  there against 0.40 ns fast. B_DIN has 3.96 to 4.53 ns of setup slack at the slow corner over the
+  sweep, so more delay cells move this edge later. The early edge is the write enable from the L2
+  decision (``rdata_q`` to B_MEN), +0.420 ns at -0.45 ns, which closes near -0.89 ns (extrapolated). That
+  path cannot be repaired by delay, and it sets how early the group may go.
+- store is closed on the late side by the hold of the MISR outputs at the signature RAM's A_DIN, at
+  -0.169 ns slow and -0.068 ns fast, with 2.4 to 2.9 ns of data setup slack to pay for delay cells. The
+  next late edge is the hold of the banks' address registers at A_ADDR, near +0.04 ns slow and +0.02 ns
+  fast, which is harder to repair. The early edge is the drain's ``u_readout.phase`` to bank 3's A_MEN,
+  +0.072 ns at -0.45 ns, closing near -0.53 ns (extrapolated). The drain's read capture keeps at least
+  +0.68 ns over the whole sweep.
+
+As routed, every pin meets its own window at the slow corner. At the fast corner way 2's B_DIN misses
+hold by 3 ps and bank 0's A_DIN by 7 ps, and bank 0's address hold stands at +0.001 ns, because bank 0
+sits at +0.044 ns instead of the planned -0.15 ns. The offset misses in ``spec/offset_table.rst`` are
+therefore the spread of the branches (0.28 to 0.42 ns across a group at the slow corner), not paths that
+need the pins where they landed.
+
+Both corners at once
+--------------------
+
+A branch keeps 0.17 to 0.38 of its slow-corner offset at the fast corner in this database (bank 0 aside,
+whose offset is late at both). A slow-corner offset s is then about r times s at the fast corner, and the
+window must hold at both:
+
+- dict_read: every s from -0.30 to 0 ns meets the 150 ps target at both corners, and timing allows all of
+  it. The group only needs its four pins brought together.
+- dict_write: the target needs s from -0.25 to +0.05 ns. With the present delay cells B_DIN holds only for
+  s up to -0.253 ns slow, and for r s up to -0.124 ns fast, which at r = 0.37 (way 0) means s up to
+  -0.34 ns. The plan therefore needs more hold delay on B_DIN, up to about 0.16 ns on way 0 at the slow
+  corner, which its setup slack covers. The write enable path allows the group to go as early as about
+  -0.89 ns, so the plan could also move earlier, but a planned offset beyond about -0.35 ns cannot be held
+  within 150 ps at both corners (Clock tree and macro offsets).
+- store: the target needs s from -0.30 to 0 ns, the signature RAM's present cells need s up to -0.169 ns
+  slow and, at r = 0.34, up to -0.20 ns fast. The tree stage's aim of -0.20 ns at the slow corner lies at
+  that edge, so the five pins must land within -0.30 to -0.20 ns, or the MISR data inputs get more delay.
+
+"Timing analysis of a SSRAM controller design" (section on place and route and timing verification, under
+results and discussion) meets the same trade-off with one clock: moving the memory clock to help the read
+cost the write, because the clock that launches the read data also captures the write, and a sweep of the
+PLL's phase found no phase that met all three timing models. Here each port has a clock pin of its own, so
+the read side (dict_read) and the write side (dict_write) are set apart, and what remains is the corner
+ratio of a buffered branch and the hold of the data inputs.
+
+Not covered by the sweep: mode shift, the paths of registers that do not touch the group's macros (they do
+not move with the group), the other groups moved at the same time, and the slew and wire parasitics of a
+branch rebuilt for a new offset, which a re-extraction would give.
+
 Floorplan
 =========
 
