@@ -205,7 +205,7 @@ puts "Macro clock pin changes: $clock_changes"
 # placement until they are routed again.
 
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $flow_max_wire_length
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
@@ -281,5 +281,28 @@ foreach inst [[ord::get_db_block] getInsts] {
 close $boxes
 
 global_route -end_incremental -congestion_report_file $flow_build/reports/congestion_eco.rpt
+
+# The incremental global route leaves a few changed nets without routes (a net whose cells swapped pins
+# among them). Each such net gets guides over its pins' box, widened to whole gcells, on Metal1 to Metal4.
+set gcell 7200
+set tech [ord::get_db_tech]
+set unguided 0
+foreach name [split [string trim [read [set file [open $flow_build/eco/changed.nets]]]] \n] {
+  set net [[ord::get_db_block] findNet $name]
+  if {[llength [$net getGuides]] > 0} {
+    continue
+  }
+  set box [$net getTermBBox]
+  set area [odb::Rect]
+  $area init [expr {[$box xMin] / $gcell * $gcell}] [expr {[$box yMin] / $gcell * $gcell}] \
+    [expr {([$box xMax] / $gcell + 1) * $gcell}] [expr {([$box yMax] / $gcell + 1) * $gcell}]
+  foreach layer {Metal1 Metal2 Metal3 Metal4} {
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $area 0
+  }
+  incr unguided
+}
+close $file
+puts "Changed nets without global routes, given box guides: $unguided"
+
 write_guides $flow_build/eco/eco.guide
 write_db $flow_build/eco/placed.odb

@@ -158,6 +158,10 @@ proc load_stage {start {mode func}} {
   if {$mode eq "func"} {
     unset_case_analysis [get_ports scan_en]
   }
+  # The flow's slew target holds until the route. After it each resized or added cell reroutes its nets, so
+  # the post-route repair works to the Liberty limits and to slack.
   global flow_max_slew
-  set_max_transition $flow_max_slew [current_design]
+  if {$start ni {antenna final} && ![string match repaired_* $start]} {
+    set_max_transition $flow_max_slew [current_design]
+  }
 }

@@ -86,10 +86,10 @@ $(FLOW_BUILD)/antenna.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/route.log flow/route.tcl
 
 # POST-ROUTE REPAIR
-# Two repairs on the extracted routes, the second on the first one's extracted result, each followed by
-# rounds of incremental routing until the router ends clean. A round that does not lower the violation
-# count stops the run.
-ECO_PASSES := 1 2
+# Repairs on the extracted routes, each a later one on the one before's extracted result, and each followed
+# by rounds of incremental routing until the router ends clean. A round that does not lower the violation
+# count stops the run. With the fitted estimates one repair serves; ECO_PASSES="1 2" adds a second.
+ECO_PASSES ?= 1
 ECO_ROUNDS := 1 2 3 4 5
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/antenna.odb flow/eco.tcl flow/eco_route.tcl flow/eco_pick.py flow/extract.tcl flow/eco_report.tcl flow/picture.py $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs

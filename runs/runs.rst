@@ -38,6 +38,13 @@ repair-3   timing repair  +0.002    0         +0.05     -        -     1,541,097
 shift-3    shift hold     +0.11     -         +0.05     -        -     -           -        second_pass.rst
 groute-5   global route   -0.37     -3.37     -0.02     0        -     -           -        second_pass.rst
 route-3    detailed route -         -         -         -        0     -           -        second_pass.rst
+eco-2      post-route     -1.181    -111.08   -0.105    -        0     -           -        closure.rst
+place-5    placement      -0.03     -0.15     -0.63     -        -     1,206,943   -        closure.rst
+cts-10     clock tree     -         -         -         -        -     -           -        closure.rst
+repair-4   timing repair  -0.01     -0.04     +0.05     -        -     1,574,328   -        closure.rst
+shift-4    shift hold     -         -         +0.05     -        -     -           -        closure.rst
+groute-6   global route   -0.03     -0.42     +0.03     0        -     -           -        closure.rst
+route-4    detailed route -         -         -         -        0     -           -        closure.rst
 ========== ============== ========= ========= ========= ======== ===== =========== ======== ===========
 
 Runs up to groute-2 used N_TRIG = 8; synth-2 and later runs use N_TRIG = 4, the committed value, and
@@ -49,7 +56,9 @@ figure is a guide only, since the tree is not built.
 eco-1 is the post-route repair tried on route-2's repaired database: its slack is the estimate after
 repair on extracted parasitics, and its DRC column the router's count after twelve iterations, when the run was stopped. synth-3 and
 later rows are the frozen RTL (one clock gate per dictionary set) on the outline fixed at freeze, with
-sign-off's corner scaling of capacitance in every estimate.
+sign-off's corner scaling of capacitance in every estimate. eco-2 is the first repair of route-3 with the
+clock step and the routing rounds, timed extracted after its route. place-5 to route-4 are the third pass,
+on the fitted wire RC and the flow's electrical targets, from route-3's netlist and floorplan.
 
 The stitch-1 slack is a scan input crossing that the SDC then bounded. stitch-2 is the final script and
 SDC, run again to check them, with ideal clocks. The cts-1 figures are those before repair, with the tree
