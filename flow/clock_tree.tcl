@@ -200,8 +200,9 @@ estimate_parasitics -placement
 set means [register_mean core_clk]
 set taps [collect_taps]
 puts "core_clk taps: [dict size $taps]"
-# Wire delay from a tap, in ns per um.
-set wire_delay 0.0004
+# Wire delay from a tap, in ns per um, with the tap's extra load. The routed macro branches of the second
+# pass showed almost none beyond the tap's cell delay, where 0.0004 had been assumed.
+set wire_delay 0.0001
 
 # GATED BRANCHES
 # Leaf clusters of the tree reach their registers at different times. A clock gate, or a leaf of the

@@ -5,7 +5,7 @@ estimate_parasitics -placement
 # DESIGN REPAIR
 # Case analysis hides test_mode's net from repair_design, which would leave its long wire unbuffered.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $flow_max_wire_length
 set_case_analysis 0 [get_ports test_mode]
 
 # SETUP REPAIR

@@ -44,7 +44,7 @@ remove_fillers
 global_route -start_incremental
 
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $flow_max_wire_length
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2

@@ -24,9 +24,9 @@ report_tns
 # again with the routes' parasitics, and the changed nets are routed incrementally. Hold is repaired
 # here only within a small cell budget, since each inserted cell reroutes its nets.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $flow_max_wire_length
 repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -46,7 +46,15 @@ proc cut_resistance {} {
 }
 
 # The platform's per-layer values, with capacitance scaled for each corner and the LEF's cut resistance
-# in place of the platform's tenth of it.
+# in place of the platform's tenth of it. A fit of the second pass's extracted nets against their lengths
+# (runs/closure.rst) found the platform's metal resistance 1.4 to 5.8 times too high and its Metal5
+# capacitance 2.25 times too low, where the long bus nets run in bundles. The estimates take the fitted
+# resistance on Metal2 to Metal5 and the fitted Metal5 capacitance. The platform's capacitance on Metal2 to
+# Metal4 stays, since it covers the via and pin access capacitance that the estimate leaves out.
+set metal_resistance 0.44e-3
+set metal5_capacitance_scale 2.25
+set wire_resistance 0.44e-3
+set signal_wire_capacitance 0.18e-3
 proc set_corner_rc {} {
   global platform_dir rc_scale
   source $platform_dir/setRC.tcl
@@ -58,8 +66,15 @@ proc set_corner_rc {} {
   if {[llength $layers] != 20 || [llength $wires] != 8} {
     error "setRC.tcl gave [expr {[llength $layers] / 4}] metal layers and [expr {[llength $wires] / 4}] wire kinds, not 5 and 2"
   }
+  global metal_resistance metal5_capacitance_scale wire_resistance signal_wire_capacitance
   dict for {corner scale} $rc_scale {
     foreach {- layer ohms farads} $layers {
+      if {$layer in {Metal2 Metal3 Metal4 Metal5}} {
+        set ohms $metal_resistance
+      }
+      if {$layer eq "Metal5"} {
+        set farads [expr {$farads * $metal5_capacitance_scale}]
+      }
       set_layer_rc -layer $layer -corner $corner -resistance $ohms -capacitance [expr {$farads * $scale}]
     }
     foreach {layer ohms} [cut_resistance] {
@@ -68,7 +83,10 @@ proc set_corner_rc {} {
       }
     }
     foreach {- kind ohms farads} $wires {
-      set_wire_rc -$kind -corner $corner -resistance $ohms -capacitance [expr {$farads * $scale}]
+      if {$kind eq "signal"} {
+        set farads $signal_wire_capacitance
+      }
+      set_wire_rc -$kind -corner $corner -resistance $wire_resistance -capacitance [expr {$farads * $scale}]
     }
   }
 }
@@ -140,4 +158,6 @@ proc load_stage {start {mode func}} {
   if {$mode eq "func"} {
     unset_case_analysis [get_ports scan_en]
   }
+  global flow_max_slew
+  set_max_transition $flow_max_slew [current_design]
 }

@@ -16,7 +16,7 @@ proc cell_area {pattern} {
 
 # DESIGN REPAIR
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $flow_max_wire_length
 set_case_analysis 0 [get_ports test_mode]
 
 # SETUP REPAIR

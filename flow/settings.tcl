@@ -84,3 +84,12 @@ set scan_flop sg13g2_sdfrbpq_1
 
 # PLACEMENT
 set placement_density 0.60
+
+# ELECTRICAL TARGETS
+# The flow repairs to a slew and a wire length well inside the Liberty limits (2.5 ns at the slow corner),
+# so that no small cell drives a long wire into the detailed route. With a slew target S, an error of 20%
+# in a wire's capacitance moves its stage by about 0.06 S, 40 ps at 0.65 ns against 130 ps at the 2.1 ns
+# that the second pass left on the drain path. At 0.65 ns an X1 cell drives about 400 um of Metal4 or
+# Metal5. The length limit only catches strong drivers on very long nets, since wire delay itself is small.
+set flow_max_slew 0.65
+set flow_max_wire_length 1000

@@ -171,7 +171,13 @@ foreach k [lsort -integer [dict keys $chains]] {
   }
   set test_net [[pin_of $folded A] getNet]
   set data_net [[pin_of $folded B_N] getNet]
-  if {[$data_net getName] ne "rd_data_core\\\[$k\\\]"} {
+  # Placement repair may have buffered the readout data on its way to the NOR.
+  set source $data_net
+  while {[$source getName] ne "rd_data_core\\\[$k\\\]" && [$source getFirstOutput] ne "NULL" && \
+    [string match sg13g2_buf_* [[[[$source getFirstOutput] getInst] getMaster] getName]]} {
+    set source [[pin_of [[$source getFirstOutput] getInst] A] getNet]
+  }
+  if {[$source getName] ne "rd_data_core\\\[$k\\\]"} {
     error "[$folded getName] does not select rd_data_core\[$k\]"
   }
   lassign [$folded getLocation] x y
@@ -198,7 +204,7 @@ global_connect
 # The scan enable now reaches every flop, and the chain heads and tails span the core.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $flow_max_wire_length
 set_case_analysis 0 [get_ports test_mode]
 
 detailed_placement
