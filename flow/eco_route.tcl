@@ -8,7 +8,33 @@ set eco $flow_build/eco
 # net fixed. Each round therefore gives guides only to the nets that it routes and takes their wires away:
 # in the first the nets on changed or moved cells and the kept nets over those cells, later the nets in
 # and beside each violation of the round before.
-if {$round == 1} {
+# Nets that lost their wires in the antenna repair of the round before, when its diodes moved cells.
+proc open_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL" ||
+        [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[string match CORE* [[[$iterm getInst] getMaster] getType]]} {
+        lappend found [$net getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+set compare [expr {$round > 1}]
+if {[file exists $eco/open.nets]} {
+  set compare 0
+  read_db $eco/route_opens.odb
+  remove_fillers
+  exec $::env(PYTHON_EXE) flow/eco_pick.py --guides $eco/eco.guide --nets $eco/open.nets --nets $eco/macro.nets \
+    --out-guides $eco/round_$round.guide --out-nets $eco/round_$round.nets >@ stdout
+  file rename -force $eco/open.nets $eco/open_$round.nets
+} elseif {$round == 1} {
   read_db $eco/placed.odb
   exec $::env(PYTHON_EXE) flow/eco_pick.py --guides $eco/eco.guide --nets $eco/changed.nets \
     --nets $eco/macro.nets --cells $eco/changed.cells \
@@ -54,7 +80,7 @@ puts $count $violations
 close $count
 
 if {$violations > 0} {
-  if {$round > 1} {
+  if {$compare} {
     set before [string trim [read [set file [open $eco/violations_$previous]]]]
     close $file
     if {$violations >= $before} {
@@ -86,6 +112,24 @@ while {[check_antennas -report_file $flow_build/reports/antenna_eco.rpt] > 0} {
   if {$violations > 0} {
     error "antenna round $antenna_rounds left $violations router violations"
   }
+}
+
+set opens [open_nets]
+if {[llength $opens] > 0} {
+  puts "Round $round leaves [llength $opens] nets without wires after the antenna repair"
+  set previous_opens [glob -nocomplain $eco/open_*.nets]
+  foreach file $previous_opens {
+    if {[llength $opens] >= [llength [split [string trim [read [set handle [open $file]]]] \n]]} {
+      close $handle
+      error "round $round left [llength $opens] nets without wires, no fewer than before: stopped for a look"
+    }
+    close $handle
+  }
+  set list [open $eco/open.nets w]
+  puts $list [join $opens \n]
+  close $list
+  write_db $eco/route_opens.odb
+  exit
 }
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}

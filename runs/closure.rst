@@ -1,0 +1,290 @@
+================
+Closure record
+================
+
+This record follows the second pass's routed database (run route-3, ``build/flow/antenna.odb``, scripts of
+commit ``1d8cccb``) to its repaired form and a third pass from placement. It has one section per class of
+sign-off failure, each with the cause as the tools reported it, the fix, the run that shows it and the
+figures before and after.
+
+Starting point
+==============
+
+Sign-off on route-3 (``signoff run`` with ``-D database=build/flow/antenna.odb``, timing and layout checks)
+failed slack (setup -1.716 ns at the slow corner on 859 endpoints, hold -0.019 ns at the fast corner in
+both modes), electrical (27 slew and 32 capacitance misses at the slow corner) and, before the locked
+limits changed, routing. Our target check missed core_clk skew at the slow corner (0.657 ns) and the
+offset windows of all three groups at the slow corner.
+
+Locked limits
+=============
+
+The locked limits changed. ``[routing] top_layer`` is gone, and signal layers are now held by two goals,
+``wire_length_TopMetal1_um`` and ``wire_length_TopMetal2_um``, both at most 0, read off the signal wires
+rather than the bond pads' ports. The outline is a goal too, ``die_area_um2`` at most 9,729,720. The router
+writes no wire above Metal5 (route-3: 0 um on TopMetal1 and TopMetal2), so the routing row of
+``signoff/pending`` goes once the routing check passes on the final database.
+
+Setup at the slow corner
+========================
+
+Cause
+-----
+
+The worst path ran from ``u_core.u_packer.output_bank[1]`` through the drain mux to
+``u_core.u_readout.emit_data[15]``. On the same pins, the global route's estimate read -0.081 ns and the
+extracted route -1.716 ns; the data path grew by 1.645 ns and the clocks moved together. The router is not
+the cause. On the 50 worst nets the routed length is 5% shorter than the global route's, and each layer's
+share of the length is within 3 points of the guides. The cause is the wire capacitance that the estimate
+assumes on Metal5, where the long readout and lookup nets run side by side.
+
+We fitted each net's extracted resistance and capacitance against its routed length per layer and its via
+count, over 1,549 random nets (r2 0.97 for capacitance, 1.00 for resistance). At the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Platform R (ohm/um)
+     - Extracted R (ohm/um)
+     - Platform C (fF/um)
+     - Extracted C (fF/um)
+     - Of which coupling
+   * - Metal2
+     - 2.535
+     - 0.440
+     - 0.189
+     - 0.135
+     - 0.024
+   * - Metal3
+     - 1.543
+     - 0.438
+     - 0.205
+     - 0.173
+     - 0.079
+   * - Metal4
+     - 0.631
+     - 0.437
+     - 0.186
+     - 0.189
+     - 0.081
+   * - Metal5
+     - 0.684
+     - 0.440
+     - 0.096
+     - 0.216
+     - 0.141
+
+Over the 50 worst nets the extracted capacitance is 42% above the estimate (8,692 against 6,127 fF, 57% of
+it coupling), and 46 of those nets are driven by X1 cells with 2.8 to 8.5 kohm of drive resistance at the
+slow corner. A stage-by-stage comparison of the worst path::
+
+   output pin        cell        load est/extr (fF)  slew est/extr (ns)  delay est/extr (ns)
+   output_bank[1]/Q  sdfrbpq_1   126 / 231           0.80 / 1.46         0.858 / 1.282
+   _66389_/Y         inv_2       137 / 210           0.52 / 0.89         0.692 / 1.155
+   _81215_/Y         a21oi_1     143 / 164           1.83 / 2.09         1.510 / 1.708
+   _81222_/Y         a21oi_1      43 / 111           0.44 / 1.05         0.486 / 0.947
+   place29059/X      buf_1       219 / 267           1.39 / 1.68         1.118 / 1.387
+
+The platform's resistance is 1.4 to 5.8 times the extracted one. That makes every clock estimate 0.6 to
+0.8 ns late (the tree stage's insertion estimate of 3.65 ns against 2.88 ns routed) and moves launch and
+capture unequally by up to 0.25 ns, which hid part of the data-path error. Timing global_route.odb again
+with the fitted Metal4 and Metal5 capacitance, the platform's Metal2 and Metal3 capacitance (which covers
+the via and pin-access capacitance that the estimate leaves out) and 0.44 ohm/um on every metal gave -1.74
+ns against sign-off's -1.72, with the lookup paths within 0.11 ns of sign-off and the readout paths within
+0.18 ns on average (0.55 ns at worst, on single endpoints with weak cells on 1 mm wires).
+
+The placement picture of the units on route-3 (``doc/images/units_route3.png``, from ``flow/unit_picture.tcl``)
+shows the drain mux's 672 cells in the channels of the store column, between the trace banks and the
+packer's registers, and the readout's emit registers split between the column's top channel and its FIFO at
+the east edge below the column, as the plan draws it. The drain path gathers from the dictionary ways in
+the south-west, the trace banks and the signature RAM, so its wires are long wherever it sits; what made
+them slow is the weak cells that drove them.
+
+Fix
+---
+
+- ``set_corner_rc`` takes 0.44 ohm/um on Metal2 to Metal5 and 2.25 times the platform's Metal5
+  capacitance; the wire RC of the placement estimate takes 0.44 ohm/um and 0.18 fF/um for signals.
+- The flow repairs to its own electrical targets, well inside the Liberty limits: 0.65 ns of slew and 1,000
+  um of wire. With a slew target S, an error of 20% in a wire's capacitance moves a stage by about 0.06 S,
+  40 ps at 0.65 ns against 130 ps at the 2.1 ns that route-3 left on the drain path.
+- The post-route repair stage repairs the remainder on the extracted routes.
+
+Electrical checks at the slow corner
+====================================
+
+The slew and capacitance misses of route-3 sat on the same long nets and on one trace bank output. The
+post-route repair runs ``repair_design`` on the extracted routes, and the third pass repairs to the flow's
+own slew target from placement on.
+
+Hold at the fast corner
+=======================
+
+route-3 missed hold by 19 ps on 7 endpoints in func and 3 in shift, after a hold margin of 30 ps at global
+route. The global route stage now repairs with 50 ps, and the post-route repair with 30 ps on the extracted
+routes.
+
+Clock targets
+=============
+
+Cause
+-----
+
+Every macro clock pin has a buf_8 beside its pin edge, whose input the tree stage taps from a tree net. The
+stage chose taps up to 1 mm away, reckoning 0.4 ps per um of wire. Measured on route-3's extracted routes,
+the branch from the tap's input to the pin buffer's input took 0.20 to 0.31 ns at the slow corner whatever
+its length (100 to 1,017 um); the tap cell's load set it, not the wire::
+
+   group       pin          tap distance  offset slow  offset fast
+   dict_read   way0 A_CLK   760 um        -0.401       -0.152
+   dict_read   way1 A_CLK   306 um        -0.122       -0.021
+   dict_write  way0 B_CLK   1017 um       -0.379       -0.141
+   store       bank0 A_CLK  100 um        +0.052       +0.044
+   store       bank3 A_CLK  930 um        -0.370       -0.127
+
+So the pins with far taps came out 0.2 to 0.3 ns earlier than the tree stage reckoned. The same resistance
+error made the tree stage's whole estimate late, so its balancing of the register tree worked on wrong
+arrivals too.
+
+Fix
+---
+
+- The tree stage reckons 0.1 ps per um of wire to a tap, and the placement estimate uses the fitted wire
+  resistance.
+- A scripted clock step opens the post-route repair. It measures every macro clock pin on the extracted
+  routes at both corners. A pin that is early at either corner gets one or two delay cells in front of its
+  pin buffer, and a pin that is late moves its buffer to a tree net within 300 um (600 um if need be)
+  or gets a stronger pin buffer. Each change is kept only if it brings the pin closer to its plan at the
+  worse corner, and the window it aims for is the plan's 150 ps less a 30 ps guard for the routes that it
+  changes.
+
+Post-route repair
+=================
+
+Cause
+-----
+
+On route-3 the repair stage's incremental route stalled at 92 violations (Metal2 shorts), and on route-2's
+database at 206. Nets that keep their wires lose their guides, so the router cannot move them, and the
+repair's new and resized cells sat under kept Metal2 wires that blocked their pin access.
+
+Fix
+---
+
+The route now runs in rounds, each in a session of its own (``flow/eco_route.tcl``), with the nets it routes
+chosen by ``flow/eco_pick.py`` from the guides that the incremental global route wrote for every net:
+
+- Round 1 routes the nets on new, resized or moved cells, every net on a macro pin (the router cannot read
+  back its own off-grid macro pin access), and every kept net with a Metal1 or Metal2 guide over a changed
+  cell.
+- A later round routes the nets in each violation of the round before and every net with a guide within
+  1 um of it on the violation's layer or the layers next to it.
+- Each round gives guides to its nets only and takes their wires away, stops after eight router iterations,
+  and a round that does not lower the count stops the run.
+
+First repair of route-3
+-----------------------
+
+Run eco-2 repaired route-3 on its extracted routes with the clock step and the routing rounds (scripts of
+commit ``08e58e0``, the platform's wire RC for the estimates). The clock step changed 11 pins' branches
+and the repair inserted 46 hold buffers and 53 buffers for slew, capacitance and fanout. Its estimate read
++0.141 ns of setup and +0.030 ns of hold. Round 1 routed 4,146 nets (3,265 changed or on macro pins and 881
+kept nets over changed cells) and ended clean after seven iterations::
+
+   Number of violations = 9614
+   Number of violations = 657
+   Number of violations = 453
+   Number of violations = 15
+   Number of violations = 3
+   Number of violations = 3
+   Number of violations = 0
+
+The antenna check then found 22 nets, and one round of diodes and routing left none. Extracted, the
+repaired database read -1.181 ns of setup (TNS -111.08 ns) and -0.105 ns of hold. The worst setup path
+runs from ``u_core.u_dict.byp0_write`` into the dictionary state's fresh bits through two buf_1 cells
+that the repair had added for fanout (0.79 and 0.93 ns each once routed), and the worst hold path ends at
+bank3's data inputs, whose clock the step had made later. Both come from the same fault as before: the
+repair and the clock step judged their new nets on the platform's wire RC, or on no wire at all, and the
+routed nets came out heavier. The clock step's new branches came out 0.1 to 0.2 ns later than it reckoned
+(way1 and way3 A_CLK at +0.168 and +0.106 ns at the slow corner where it had aimed at -0.07 and -0.04).
+
+Third pass
+==========
+
+The third pass runs the frozen netlist of the second pass from global placement with the fitted
+estimates, the flow's electrical targets and the tree stage's new tap reckoning (scripts of commit
+``af9649e`` on branch ``pass3``, merged into main, 6 threads, build folder ``build/flow3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Second pass
+     - Third pass
+   * - placement, WNS / TNS (ideal clocks)
+     - -0.03 / -0.08 ns
+     - -0.03 / -0.15 ns
+   * - placed utilization
+     - 45.6%
+     - 46.07% (1,206,943 um2 of cells)
+   * - tree stage, core_clk skew estimate, slow / fast
+     - 0.606 / 0.430 ns
+     - 0.419 / 0.178 ns
+   * - tree stage, core_clk insertion estimate, slow
+     - 3.043 to 3.649 ns
+     - 2.684 to 3.103 ns
+   * - repair, WNS / hold (estimate)
+     - +0.002 / +0.05 ns
+     - -0.01 / +0.05 ns
+   * - repair, standard-cell area
+     - 1,541,097 um2
+     - 1,574,328 um2
+   * - global route, WNS before its repair
+     - -1.02 ns
+     - -0.73 ns
+   * - global route, WNS / TNS / hold after its repair
+     - -0.37 / -3.37 / -0.02 ns
+     - -0.03 / -0.42 / +0.03 ns
+   * - global route overflow
+     - 0
+     - 0
+
+The global route's estimate of the third pass no longer hides the heavy Metal5 wires, so its repair
+works on paths that the second pass only met once they were extracted. The detailed route converged to 0
+violations in about 50 minutes on 6 threads (29,556, 6,996, 5,803, 97, 0).
+
+Routed and extracted, before any post-route repair, the third pass met setup::
+
+   worst slack max 0.243
+   tns max 0.00
+   worst slack min -0.048
+
+against -1.716 ns, -85.32 ns and -0.019 ns for route-3. Against the Liberty and macro limits the only
+electrical misses left were a trace bank data input at 0.63 ns of slew (limit 0.60) and a dictionary
+way's read data output at 0.07 pF (limit 0.06), besides the readout pads' board load, which the sign-off
+configuration lists under ``[[timing.macro_pin]]``. The post-route repair then works on hold and the macro
+clock pins only.
+
+Repair of route-4
+-----------------
+
+Run eco-4 repaired route-4 once, with the fitted estimates and the Liberty limits (scripts of commit
+``8947634``, 8 threads). The clock step found the macro pins as routed::
+
+   group       pin        slow     fast      action
+   dict_read   way1       -0.053   +0.004    retapped   -0.034 / -0.033
+   dict_read   way3       -0.059   -0.002    retapped   -0.188 / -0.110
+   dict_write  way2       +0.099   +0.071    retapped   +0.036 / +0.009
+   store       bank1      +0.336   +0.258    retapped   -0.075 / -0.057
+   store       bank2      +0.326   +0.250    retapped, two delay cells   -0.193 / -0.105
+   store       bank3      -0.452   -0.183    one delay cell   -0.236 / -0.105
+   store       signature  -0.462   -0.189    one delay cell   -0.241 / -0.107
+
+The repair itself had little to do: its estimate read +0.243 ns of setup and +0.050 ns of hold, and 124
+cells were new or resized. Round 1 routed 4,122 nets (879 of them kept nets over changed cells) and ended
+clean in four iterations (6,639, 515, 340, 0). The antenna check found 12 nets, and its 25 diodes moved 12
+cells in legalization. The nets on those cells lost their wires, and since the round gives guides only to
+its own nets, the router did not route them again: 27 nets were left without wires, which our target
+check reported (``27 of 77126 cell nets have no wires``) and the antenna check could not see. A round now
+ends by listing such nets, and the next round routes them with their guides.
