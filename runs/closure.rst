@@ -288,3 +288,82 @@ cells in legalization. The nets on those cells lost their wires, and since the r
 its own nets, the router did not route them again: 27 nets were left without wires, which our target
 check reported (``27 of 77126 cell nets have no wires``) and the antenna check could not see. A round now
 ends by listing such nets, and the next round routes them with their guides.
+
+Round 2 routed those 27 nets with the 3,009 nets on macro pins and ended at one violation after eight
+iterations; round 3 routed the 26 nets beside it with the macro nets and ended clean, and its single
+antenna net took one round of diodes without leaving any net open. Extracted, the repaired database reads::
+
+   Final, extracted:
+   worst slack max -0.151
+   tns max -7.61
+   worst slack min -0.010
+
+so the repair lost 0.39 ns of setup against route-4. The worst path now runs from
+``u_core.u_sigbank.stage_valid[2]`` to ``u_core.u_dict.l2_state[0]`` through a buf_1 that
+``repair_design`` added for fanout, 0.98 ns once routed. The repair adds such buffers against the fanout
+limit on the estimate of an unrouted net, and the clock step's new branches shift the clocks at the
+lookup registers; both need the next repair round to judge new nets on the fitted estimate rather than on
+no wire.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-3 (second pass)
+     - eco-2 (its first repair)
+     - route-4 (third pass)
+     - eco-4 (its repair, final)
+   * - setup WNS / TNS at slow (ns)
+     - -1.716 / -85.32
+     - -1.181 / -111.08
+     - +0.243 / 0
+     - -0.151 / -7.61
+   * - hold WNS at fast (ns)
+     - -0.019
+     - -0.105
+     - -0.048
+     - -0.010
+   * - core_clk skew, slow / fast (ns)
+     - 0.657 / 0.305
+     - not measured
+     - not measured
+     - 0.540 / 0.299
+   * - core_clk insertion, slow (ns)
+     - 2.882
+     - not measured
+     - not measured
+     - 2.904
+   * - offset pins within their window
+     - 6 of 13
+     - not measured
+     - not measured
+     - 9 of 13
+   * - utilization
+     - 52.15%
+     - not measured
+     - not measured
+     - 52.97%
+   * - router violations
+     - 0
+     - 0
+     - 0
+     - 0
+
+Unchecked or open
+=================
+
+- Setup (-0.151 ns) and hold (-0.010 ns) are missed on the final database; a second repair with the new
+  nets judged on the fitted estimate is the next step, and ``ECO_PASSES="1 2"`` runs it.
+- Four macro clock pins miss their window because the clock step judges its new branches with no wire.
+- DRC and LVS of the final database's GDS, the scan shift and four-state reset simulations on its
+  netlist, ``make handoff`` and a whole ``make signoff`` with ``--record`` were not run in this round.
+  ``signoff run --only`` every other check but mutants ran on it; its verdicts are in the README.
+- The drain mux was not given a region: with proper drivers the drain path met timing in route-4 where
+  it sits, and no register stage was added to the RTL.
+
+The placement of the units on the final database is drawn in ``doc/images/units_final.png`` (``make
+unit-picture``): the drain path's 952 cells, buffers now among them, sit in the store column's channels
+and beside the packer's registers, as on route-3 (``doc/images/units_route3.png``).

@@ -44,7 +44,9 @@ cts-10     clock tree     -         -         -         -        -     -        
 repair-4   timing repair  -0.01     -0.04     +0.05     -        -     1,574,328   -        closure.rst
 shift-4    shift hold     -         -         +0.05     -        -     -           -        closure.rst
 groute-6   global route   -0.03     -0.42     +0.03     0        -     -           -        closure.rst
-route-4    detailed route -         -         -         -        0     -           -        closure.rst
+route-4    detailed route +0.243    0         -0.048    -        0     -           -        closure.rst
+eco-3      post-route     -         -         -         -        -     -           -        closure.rst
+eco-4      post-route     -0.151    -7.61     -0.010    -        0     1,589,970   -        closure.rst
 ========== ============== ========= ========= ========= ======== ===== =========== ======== ===========
 
 Runs up to groute-2 used N_TRIG = 8; synth-2 and later runs use N_TRIG = 4, the committed value, and
@@ -58,7 +60,10 @@ repair on extracted parasitics, and its DRC column the router's count after twel
 later rows are the frozen RTL (one clock gate per dictionary set) on the outline fixed at freeze, with
 sign-off's corner scaling of capacitance in every estimate. eco-2 is the first repair of route-3 with the
 clock step and the routing rounds, timed extracted after its route. place-5 to route-4 are the third pass,
-on the fitted wire RC and the flow's electrical targets, from route-3's netlist and floorplan.
+on the fitted wire RC and the flow's electrical targets, from route-3's netlist and floorplan, on 6
+threads; route-4's slack is extracted. eco-3 was a second repair of eco-2 with the flow's slew target,
+stopped in its incremental global route after 30 minutes (3,147 cells changed). eco-4 is the repair of
+route-4 on 8 threads, timed extracted after three routing rounds; it is the final database of this round.
 
 The stitch-1 slack is a scan input crossing that the SDC then bounded. stitch-2 is the final script and
 SDC, run again to check them, with ideal clocks. The cts-1 figures are those before repair, with the tree

@@ -9,87 +9,118 @@ flat timing is what sign-off times.
 
 ![Routed trc_chip](doc/images/routed.png)
 
-The picture is the routed design of the second pass (run route-3, before post-route repair): dictionary
-ways in the south-west around their lookup channel, trace banks and the signature RAM in a column under the
-north edge on the east side, the pad ring around the core.
+The picture is the routed design of the third pass after its post-route repair (runs route-4 and eco-4):
+dictionary ways in the south-west around their lookup channel, trace banks and the signature RAM in a
+column under the north edge on the east side, the pad ring around the core.
 
 ## Status
 
 The design is not signed off. RTL freeze is declared at commit `d296596` (one clock gate per dictionary
 set); an RTL change after it needs a reason from a report, a review or a failing test, named in its commit.
-The core outline was fixed at freeze for 52% in the routed design: core 2,100 x 2,646 um, die
-2,860 x 3,402 um (specification, Floorplan). The design is flat, so flat timing is what sign-off times.
+The outline was fixed at freeze for 52% in the routed design: core 2,100 x 2,646 um, die 2,860 x 3,402 um
+(specification, Floorplan). The design is flat, so flat timing is what sign-off times.
 
-The second full pass has run the frozen RTL from synthesis to a detailed route with antenna repair
-(`build/flow/antenna.odb`, run route-3, scripts of commit `1d8cccb`). The post-route repair stage
-(`make eco`) was then started on it; its repair met setup and hold on its estimate from the extracted
-parasitics, but its incremental route stalled at 92 router violations, so the figures below are those of
-the database before it. The GDS of the second pass was not built, so DRC and LVS stand on the first pass.
+The closure work of this round is recorded by class in `runs/closure.rst`. In short:
 
-Figures come from `signoff run` on `build/flow/antenna.odb` (timing and layout checks), our target check
-(`make check-targets`, same database, extracted as sign-off extracts) and the function checks on commit
-`d296596` and later; the runs are listed in `runs/runs.rst` and described in `runs/second_pass.rst`.
+- The second pass's setup miss (-1.72 ns) came from the estimates, not the router. The platform's wire RC
+  sets Metal5 capacitance 2.25 times low and every metal's resistance 1.4 to 5.8 times high, so the long
+  drain and lookup nets, driven by X1 cells, were judged light until they were extracted. The flow now
+  estimates with the fitted values and repairs to its own slew (0.65 ns) and wire-length (1,000 um)
+  targets. The third pass (route-4), from global placement with these settings, met setup routed and
+  extracted before any post-route repair (+0.243 ns at the slow corner, TNS 0), with hold at -0.048 ns.
+- The post-route repair (`make eco`) now routes in rounds that converge. A round gives guides only to the
+  nets it routes and takes their wires away: the changed nets, the nets on macro pins and the kept nets
+  over changed cells first, then the nets in and beside each violation, and then any net that the antenna
+  repair's diodes left without wires. It opens with a clock step that sets every macro clock pin on the
+  extracted routes.
+- The macro branches' spread came from the tree stage reckoning 0.4 ps per um of wire to a tap, where the
+  routed branches showed almost none. The tree stage now reckons 0.1 ps per um on the fitted estimate.
+
+### Figures of this round
+
+The database is `build/flow/final.odb`: the third pass (route-4, stage scripts of commit `af9649e`) with
+one post-route repair (eco-4, scripts of commits `8947634` and `13879a4`, three routing rounds). Timing
+figures are our extraction of it (`flow/eco_report.tcl`, sign-off's rules and corner scaling), the clock
+and area figures our target check (`make check-targets`) on the same database, and the check verdicts
+`signoff run --only` on it (folder `build/signoff/final_odb`). The runs are listed in `runs/runs.rst`.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at the slow corner | met at 8.695 ns | -1.72 ns routed and extracted (859 endpoints, packer to readout); +0.14 ns estimated after post-route repair | missed |
-| Hold at the fast corner | met | -0.019 ns (7 endpoints) in func, -0.019 ns (3) in shift; +0.030 ns after post-route repair | missed |
-| Shift mode setup | met | met | met |
+| Core clock, setup at the slow corner | met at 8.695 ns | -0.151 ns, TNS -7.61 ns (eco-4, extracted); +0.243 ns before the repair (route-4) | missed |
+| Hold at the fast corner | met | -0.010 ns (eco-4, extracted); -0.048 ns before the repair | missed |
 | Throughput | 100 M vectors/s without loss | `FIGURE sustained_mvps 100` | met in RTL simulation |
 | F to TOK latency | 5 core cycles | 5, asserted in `trc_core` | met in RTL simulation |
-| Utilization | 52% | 52.15% routed (1.547 mm2 of cells, 1.353 mm2 of macros, 5.557 mm2 of core) | met |
-| Signal layers | Metal1 to Metal5 | signal wires on Metal2 to Metal5, 0 router violations | met |
-| core_clk insertion from the pad | 3.5 ns | 2.88 ns slow | met |
-| Skew, unplanned core_clk sinks | 0.6 ns | 0.657 ns slow, 0.305 ns fast | missed at slow |
-| Skew, probe_clk and rd_clk | 0.5 ns | probe_clk 0.247 / 0.086 ns, rd_clk 0.180 / 0.038 ns (slow / fast) | met |
-| Offsets within 150 ps of plan | dict_read -0.15, dict_write -0.10, store -0.15 ns | see the table below | missed at slow |
-| Hold and delay cells | under 8% of cell area | 0.97% | met |
-| Static IR drop | 3% per rail, fed from the pads | 0.53% on the first pass; not run on the second | not judged |
-| Cells | about 31,000; limit 62,000 | 59,456 synthesized, 47,623 logic cells | 54% over the estimate, see the specification's Size section |
-| Bench run time | under 40 s for all runs | 24.0 to 26.6 s of simulation under load (25.3 s quiet) | met |
+| Utilization | 52% within 1 point | 52.97% (1.590 mm2 of cells, 1.353 mm2 of macros, 5.557 mm2 of core) | met, at the edge |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5 | met |
+| core_clk insertion from the pad | 3.5 ns | 2.904 ns slow, 1.309 ns fast | met |
+| Skew, unplanned core_clk sinks | 0.6 ns | 0.540 ns slow, 0.299 ns fast | met |
+| Skew, probe_clk and rd_clk | 0.5 ns | probe_clk 0.255 / 0.109 ns, rd_clk 0.192 / 0.067 ns (slow / fast) | met |
+| Offsets within 150 ps of plan | dict_read -0.15, dict_write -0.10, store -0.15 ns | 9 of 13 pins met, see the table below | missed |
+| Hold and delay cells | under 8% of cell area | 0.84% | met |
+| Bench run time | under 40 s for all runs | 27.2 s of simulation | met |
 
-Planned against achieved offsets, second pass, routed and extracted (pins' range, ns):
+Planned against achieved offsets on the same database, generated by `make offset-table`
+(`doc/offset_table.md`, ns):
 
-| Group | Plan | Slow corner | Fast corner |
-|---|---|---|---|
-| dict_read (A_CLK of the ways) | -0.15 | -0.401 to -0.120 | -0.152 to -0.019 |
-| dict_write (B_CLK of the ways) | -0.10 | -0.379 to -0.121 | -0.141 to -0.020 |
-| store (A_CLK of banks and signature RAM) | -0.15 | -0.370 to +0.052 | -0.127 to +0.044 |
+| Group | Plan | Slow corner | Fast corner | Verdict |
+|---|---|---|---|---|
+| dict_read (A_CLK of the ways) | -0.15 | -0.118 to +0.154 | -0.042 to +0.093 | way1 and way3 missed |
+| dict_write (B_CLK of the ways) | -0.10 | -0.117 to +0.138 | -0.041 to +0.066 | way2 missed |
+| store (A_CLK of banks and signature RAM) | -0.15 | -0.226 to +0.033 | -0.109 to +0.009 | bank1 missed |
 
-Checks that pass: lock, design, bench, coverage, mutants (30 of 30 and 17 of 20), and on the second
-pass's routed database placement, macros, grid, antenna, parasitics, corners, clocks, sdc, constrained and
-exceptions. On the first pass they also passed size, gatesim, rtl, equiv, structure, crossings, power and
-IR, and LVS passed on the first pass's GDS. Our own checks, each seen to fail on its fault: the floorplan
-check, the scan chain check, the scan shift simulation through all twelve chains (first pass), the
-four-state reset simulation, and the target check.
+The four pins that miss are the ones whose pin buffer the post-route clock step moved to another tree net.
+The step judges a new branch with no wire, since the extracted parasitics do not cover it, and each such
+branch came out 0.1 to 0.2 ns later once routed. The pins that it delayed with delay cells landed within
+their window.
 
-Failing or unjudged, each in `signoff/pending`:
+### Sign-off on the final database
 
-- slack: setup -1.72 ns before post-route repair, on long wires that weak cells drive from the packer's
-  output banks to the readout; the repair stage met it on its estimate, and its incremental route must
-  end clean before sign-off can judge it.
-- electrical: 27 slew and 32 capacitance misses at the slow corner, the same nets.
-- routing: the bond pads' TopMetal2 port shapes count as nets above Metal5. No signal wire lies above
-  Metal5; the locked limit counts pad ports, which the requirement does not.
-- drc and lvs: not run on the second pass. On the first pass's GDS, LVS passed; the main DRC rules gave
-  only the kit's bond-pad Pad.fR markers, and the fill gave 85 filler-space markers, which the fill
-  script no longer makes.
-- Our target check: core_clk skew 0.657 ns at slow, and the offset groups spread 0.28 to 0.42 ns across
-  their pins at slow, against a 300 ps window.
+`signoff run signoff/trc_chip.toml --only` every check but mutants, drc, lvs and record, on
+`build/flow/final.odb` (commit `13879a4` with this README's pending list), ended `SIGNOFF FAIL`:
+
+- Passed: lock, design, size, bench, structure, crossings, equiv, coverage, placement, antenna,
+  parasitics, corners, grid, power (61.94 mW on the workload), gatesim (24 items on the final netlist), rtl,
+  macros, constrained, exceptions, sdc, ir. Not applicable: frozen, rebuilt, levels, faults.
+- routing and goals passed every item and failed only on their pending rows, which the locked limits'
+  change had made void (signal layers are now the goals `wire_length_TopMetal1_um` and
+  `wire_length_TopMetal2_um`, both 0); the rows are removed.
+- slack: setup -0.151 ns at the slow corner on 163 endpoints, hold -0.010 ns at the fast corner on 2.
+- electrical: four macro data inputs over their slew limit (B_DIN[21] of two dictionary ways at 1.057 ns
+  against 0.595 ns) and three macro outputs 0.6 to 2.0 fF over 64 fF, at the slow corner.
+- clocks: the rd_clk reset synchronizer's clock pins at 195 ps of slew at the typical corner (limit 150).
+- The configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release
+  of over 10,000 cells does; the main rules and density stay.
+- mutants passed on commit `a2502ac` in the CI rehearsal (30 of 30 and 18 of 20). drc, lvs and the record
+  were not run: the GDS of the final database was being streamed when this round ended.
+
+Our own checks: the target check above, and on the third pass's placement the floorplan check (placed
+utilization 46.07%) and the scan chain check (chains of 1,135, 1,134, 625, 624 and 43 flops). The scan
+shift and four-state reset simulations and `make handoff` were not run on the final database. Each open
+item stands in `signoff/pending`.
 
 Known weaknesses:
 
-- The post-route repair's incremental route does not converge: on the first pass's database it stalled
-  at 206 violations and on the second at 92, mostly Metal2 shorts, because the nets that keep their wires
-  have no guides and cannot move (`runs/second_pass.rst`). A second round that reroutes the nets beside each
-  violation is not written yet.
-- The macro branches' pins spread by up to 0.42 ns at the slow corner once routed, against 0.06 ns in the
-  tree stage's estimate.
-- Three mutants survive in control logic: two act only in scan shift, one (the parser's queue-room flag)
-  has no test, and a fourth is equivalent (`runs/mutants.rst`).
+- The post-route repair judges the nets it adds on the placement estimate or on no wire. Its fanout
+  buffers are buf_1 cells, 0.8 to 1.0 ns each once routed, and the clock step's new branches came out 0.1
+  to 0.2 ns later than it reckoned. That is why eco-4 lost 0.39 ns of setup against route-4 and four
+  macro clock pins miss their window.
+- Each routing round of the repair reroutes all 3,009 nets on macro pins, because the router cannot read
+  back its own off-grid macro pin access (DRT-1010); a round takes 15 to 25 minutes.
+- Utilization is 52.97%, at the edge of its 1-point band.
+- Mutant 105 (a trace bank's write hold under scan_en) survives; no run that must also pass on the scan
+  netlist can show it. Mutant 108 is equivalent, argued in `runs/mutants.rst`.
+- The parser queue's room rests on the traffic rates with about one word of margin, and fails if rd_clk
+  runs faster than about 16 ns.
+- The port table says scan_en acts only while test_mode is high; the RTL and netlist act on it whatever
+  test_mode is.
+- Scan chains hold 1,135 flops against the plan's 700 or so, and capture cycles (test_mode 1, scan_en 0)
+  are in no constrained mode.
+- 13 leaf buffers of the core_clk tree drive nothing, left from taking the macro pins off the tree.
+- The offset plans are written out in `clock_tree.tcl`, `eco.tcl`, `check_targets.tcl` and
+  `offsets.tcl`, not in one file.
 - The cell count is 54% above the estimate (specification, Size).
 
-## Layout of the repository
+## Layout of the repository## Layout of the repository
 
 | Folder | Contents |
 |---|---|
@@ -115,11 +146,13 @@ command, which is the project's sign-off. `make model` also needs Debian's `rumu
 | `make place` | floorplan, pad ring, macros, scan flops, power grid, global and detailed placement |
 | `make place-check` | holds the placed database to the floorplan and scan targets |
 | `make stitch`, `clock-tree`, `repair`, `shift-hold`, `global-route`, `route` | the stages after placement, each from the previous database |
-| `make eco` | extraction of the routed design, repair on the extracted parasitics, incremental route of the touched nets |
+| `make eco` | extraction of the routed design, the macro clock pin step and repair on the extracted parasitics, routing rounds until the router ends clean |
 | `make gds` | streams the routed design with the kit's cells and macros, adds the seal ring and fill |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at both corners, netlist and the constraints of both modes in `build/handoff` |
 | `make signoff` | the whole chip to GDS, `signoff run` on every check, and our own checks |
 | `make check-targets` | the targets that sign-off does not measure, on the routed database |
+| `make offset-table`, `offset-sweep` | planned against achieved offsets and the offset sweep, into `doc/` and `spec/` |
+| `make handoff-excerpts` | short excerpts of a sign-off run's reports into `build/handoff/reports` |
 | `make scan-shift`, `reset-sim` | scan shift simulation of every chain, four-state reset simulation |
 | `make place-groups` | worst placed path of each timing group |
 | `make bench` | all bench runs in Verilator |
