@@ -69,13 +69,36 @@ proc sta_pin {iterm} {
 
 # Offset of a macro clock pin from the register mean, in ns, at each corner.
 proc pin_offsets {iterm} {
-  global register_means
+  global register_means pin_allowance
   set means $register_means
   sta::worst_slack_cmd max
   set arrivals [dict get [::clock_arrival::at_vertex [lindex [[sta_pin $iterm] vertices] 0] rise] core_clk]
-  return [list [expr {([dict get $arrivals slow] - [dict get $means slow]) * 1e9}] \
-    [expr {([dict get $arrivals fast] - [dict get $means fast]) * 1e9}]]
+  return [list [expr {([dict get $arrivals slow] - [dict get $means slow]) * 1e9 + [lindex $pin_allowance 0]}] \
+    [expr {([dict get $arrivals fast] - [dict get $means fast]) * 1e9 + [lindex $pin_allowance 1]}]]
 }
+
+# A retapped pin buffer is judged before its new branch has a wire, and in eco-4 such branches came out 0.10
+# to 0.19 ns later at slow and 0.06 to 0.13 ns at fast than judged. Each trial therefore adds the new wire's
+# delay, reckoned from the distance to the nearest pin already on the tap net.
+set branch_delay_per_um {0.25e-3 0.15e-3}
+
+proc branch_allowance {iterm net} {
+  global branch_delay_per_um
+  lassign [$iterm getAvgXY] found x y
+  set nearest 1e12
+  foreach other [$net getITerms] {
+    if {$other eq $iterm} {
+      continue
+    }
+    lassign [$other getAvgXY] found ox oy
+    set nearest [expr {min($nearest, abs($ox - $x) + abs($oy - $y))}]
+  }
+  set microns [expr {$nearest / 1000.0}]
+  return [lmap rate $branch_delay_per_um {expr {$rate * $microns}}]
+}
+
+# The allowance of the pin's branch as it stands, added by pin_offsets.
+set pin_allowance {0.0 0.0}
 
 # Worst distance of a pin's offsets from the plan over both corners. A change is kept only if it lowers it.
 proc plan_distance {offsets plan} {
@@ -94,18 +117,68 @@ foreach {group plan} $clock_groups {
   foreach {role pin} $pins {
     set iterm [[dict get $roles $role] findITerm $pin]
     set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set pin_allowance {0.0 0.0}
     set offsets [pin_offsets $iterm]
     puts [format "%-10s %-9s routed   slow %6.3f fast %6.3f" $group $role {*}$offsets]
 
-    # Late: the pin buffer tries the tree nets with room within 300 um, the net above its tap among them,
-    # and keeps the one that leaves the least miss. If none brings the pin into the window, it looks up to
-    # 600 um away, and then tries a stronger pin buffer.
     set miss [plan_distance $offsets $planned]
-    if {[lindex $offsets 0] > $planned + $clock_window || [lindex $offsets 1] > $planned + $clock_window} {
+    set late [expr {[lindex $offsets 0] > $planned + $clock_window || [lindex $offsets 1] > $planned + $clock_window}]
+
+    # Late, in a later repair: only changes judged on the routed wires. The pin buffer tries each size, and
+    # then the macro pin tries its tap net directly without the buffer. In the first repair two pins retapped
+    # onto one net with buf_16 pin buffers came out 0.15 ns later at slow than judged, since each was judged
+    # before the other loaded the net, so a later repair retaps nothing.
+    if {$late && $start ne "antenna"} {
+      set original [$buffer getMaster]
+      set best_master $original
+      foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        set trial [plan_distance [pin_offsets $iterm] $planned]
+        if {$trial < $miss} {
+          set miss $trial
+          set best_master [$buffer getMaster]
+        }
+      }
+      $buffer swapMaster $best_master
+      if {$best_master ne $original} {
+        incr clock_changes
+      }
+      set pin_net [$iterm getNet]
+      set tap_net [[$buffer findITerm A] getNet]
+      if {$miss > $clock_window && [llength [$pin_net getITerms]] == 2} {
+        $iterm disconnect
+        $iterm connect $tap_net
+        set pin_allowance [branch_allowance $iterm $tap_net]
+        set trial [plan_distance [pin_offsets $iterm] $planned]
+        if {$trial < $miss} {
+          set miss $trial
+          [$buffer findITerm A] disconnect
+          [$buffer findITerm X] disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $pin_net
+          incr clock_changes
+          puts [format "%-10s %-9s bypassed slow %6.3f fast %6.3f on %s" $group $role {*}[pin_offsets $iterm] \
+            [$tap_net getName]]
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $pin_net
+        set pin_allowance {0.0 0.0}
+      }
+      set offsets [pin_offsets $iterm]
+      puts [format "%-10s %-9s resized  slow %6.3f fast %6.3f to %s" $group $role {*}$offsets [[$buffer getMaster] getName]]
+      set late 0
+    }
+
+    # Late, in the first repair: the pin buffer tries the tree nets with room within 300 um, the net above
+    # its tap among them, and keeps the one that leaves the least miss. If none brings the pin into the
+    # window, it looks up to 600 um away, and then tries a stronger pin buffer.
+    if {$late} {
       set buffer_input [$buffer findITerm A]
       set current [$buffer_input getNet]
       lassign [$buffer_input getAvgXY] found bx by
       set best $current
+      set best_allowance {0.0 0.0}
       foreach radius {300000 600000} {
         if {$miss <= $clock_window} {
           break
@@ -127,14 +200,17 @@ foreach {group plan} $clock_groups {
           }
           $buffer_input disconnect
           $buffer_input connect $net
+          set pin_allowance [branch_allowance $buffer_input $net]
           set trial [plan_distance [pin_offsets $iterm] $planned]
           if {$trial < $miss} {
             set miss $trial
             set best $net
+            set best_allowance $pin_allowance
           }
         }
         $buffer_input disconnect
         $buffer_input connect $best
+        set pin_allowance $best_allowance
       }
       if {$best ne $current} {
         incr clock_changes
@@ -199,16 +275,102 @@ foreach {group plan} $clock_groups {
   }
 }
 puts "Macro clock pin changes: $clock_changes"
+foreach {group plan} $clock_groups {
+  foreach {role pin} [lindex $plan 1] {
+    set pin_allowance {0.0 0.0}
+    puts [format "%-10s %-9s after    slow %6.3f fast %6.3f" $group $role {*}[pin_offsets [[dict get $roles $role] findITerm $pin]]]
+  }
+}
+
+# CLOCK PIN SLEW
+# Sign-off holds register clock pins to 150 ps of slew at the typical corner, about 0.22 ns at slow. A tree
+# net whose far sinks exceed 0.20 ns at slow gets a buffer at their centre that drives them alone. The two
+# rd_clk reset synchronizer flops sit over a millimetre from their leaf buffer and were the only such case
+# in eco-4 (195 ps at typical).
+set clock_slew_guard 0.20
+set sharpened 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property [sta_pin $iterm] slew_max] > $clock_slew_guard} {
+      lappend far [sta_pin $iterm]
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set count [llength $far]
+  set location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]]
+  puts "Clock net [$net getName]: $count sinks over $clock_slew_guard ns, buffered at $location"
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location $location -buffer_name clock_sharpen_$sharpened \
+    -net_name clock_sharpen_${sharpened}_net
+  incr sharpened
+}
+puts "Clock nets given a buffer for slew: $sharpened"
 
 # REPAIR
 # Both corners are loaded on the extracted parasitics. Nets that the repair changes are estimated from
 # placement until they are routed again.
 
+# A minimum-size buffer that the repair adds on an estimated net can drive a long route: in eco-4 one such
+# fanout buffer cost 0.98 ns once routed. The repair takes buf_2 and up.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
+
+# MACRO PIN GUARD
+# Every routing round routes the nets on macro pins again (DRT-1010), and their slew and load move between
+# routes: eco-4 took a dictionary data input from 0.63 to 1.06 ns and three macro outputs over 64 fF. A macro
+# input above the guard slew at the slow corner gets a buffer beside the pin, and a macro output above the
+# guard load gets one beside the pin that drives all its loads.
+set guard_slew 0.45
+set guard_load 45e-15
+set slow_scene [sta::find_scene slow]
+set guarded 0
+foreach role [dict keys $roles] {
+  set macro [dict get $roles $role]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isOutputSignal] == 0 && [$iterm isInputSignal] == 0} {
+      continue
+    }
+    set pin [sta_pin $iterm]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    set name guard_${role}_[regsub -all {[^A-Za-z0-9]} [[$iterm getMTerm] getName] _]
+    if {[$iterm isInputSignal] && [get_property $pin slew_max] > $guard_slew} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location $location -buffer_name $name -net_name ${name}_net
+      incr guarded
+    } elseif {[$iterm isOutputSignal] && [[get_nets -of_objects $pin] capacitance $slow_scene max] > $guard_load} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location $location -buffer_name $name \
+        -net_name ${name}_net
+      incr guarded
+    }
+  }
+}
+puts "Macro pins given a guard buffer: $guarded"
+
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+# A later repair keeps a smaller hold margin: after the first one the cells fill the core to 0.02 points
+# under the top of the utilization band, and each hold buffer counts.
+set hold_margin 0.05
+if {$start ne "antenna"} {
+  set hold_margin 0.03
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 report_slack "Repaired, partly estimated"
 
 # Only new and resized cells move in legalization, so that the wires of every other net stay valid.

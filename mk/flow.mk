@@ -1,6 +1,7 @@
 # PHYSICAL FLOW
 FLOW_BUILD := build/flow
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 6
+export FLOW_THREADS
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/trc_chip/base
 FLOW_SETTINGS := flow/settings.tcl flow/load.tcl constraints/trc_chip.sdc
