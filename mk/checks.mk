@@ -6,9 +6,9 @@ CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # delayed reset of the kit's flop model undriven, so every flop would stay in reset.
 ICARUS := iverilog -g2012 -DFUNCTIONAL
 
-.PHONY: checks scan-shift scan-shift-fault reset-sim reset-sim-fault
+.PHONY: checks scan-shift scan-shift-fault reset-sim reset-sim-fault reset-sim-final reset-sim-final-fault
 
-checks: scan-shift scan-shift-fault reset-sim reset-sim-fault
+checks: scan-shift scan-shift-fault reset-sim reset-sim-fault reset-sim-final reset-sim-final-fault
 
 # KIT MODELS
 # The flop models get a 0.1 ns output delay in a copy. With zero delay a flop behind a deeper clock buffer
@@ -105,6 +105,36 @@ reset-sim: $(CHECKS_CELLS)
 	$(call reset_simulation,$(RESET_BUILD),$(RESET_RTL))
 	test "$$(cat $(RESET_BUILD)/status)" = 0
 	grep -qx 'RESET X PASS' $(RESET_BUILD)/simulation.log
+
+# The same check on the final netlist, written from the database without physical cells. Its chip ports
+# are held as in sign-off's gate simulation, scan_en and test_mode low.
+RESET_FINAL_BUILD := $(CHECKS_BUILD)/reset_final
+
+reset-sim-final: $(CHECKS_CELLS)
+	$(call scan_netlist,$(RESET_FINAL_BUILD))
+	$(ICARUS) -DFINAL_NETLIST -s reset_tb -o $(RESET_FINAL_BUILD)/reset_tb.vvp checks/reset/reset_tb.sv \
+	  $(RESET_FINAL_BUILD)/netlist.v $(CHECKS_MODELS) > $(RESET_FINAL_BUILD)/compile.log 2>&1 \
+	  || { grep -v 'ifnone with an edge' $(RESET_FINAL_BUILD)/compile.log | tail -20; exit 1; }
+	$(call icarus_run,$(RESET_FINAL_BUILD),reset_tb,$(RESET_TIMEOUT))
+	test "$$(cat $(RESET_FINAL_BUILD)/status)" = 0
+	grep -qx 'RESET X PASS' $(RESET_FINAL_BUILD)/simulation.log
+
+# The final netlist with the signature RAM's write enable flop out of reset must fail the check.
+RESET_FINAL_FAULT_BUILD := $(CHECKS_BUILD)/reset_final_fault
+
+reset-sim-final-fault: $(CHECKS_CELLS)
+	$(call scan_netlist,$(RESET_FINAL_FAULT_BUILD))
+	perl -0pi -e 's/(\\u_core\.u_sigbank\.write_active\S* +\([^;]*?\.RESET_B\()[^)]*\)/$${1}1'"'"'b1)/' \
+	  $(RESET_FINAL_FAULT_BUILD)/netlist.v
+	grep -A3 'u_sigbank.write_active' $(RESET_FINAL_FAULT_BUILD)/netlist.v | grep -q "RESET_B(1'b1)"
+	$(ICARUS) -DFINAL_NETLIST -s reset_tb -o $(RESET_FINAL_FAULT_BUILD)/reset_tb.vvp checks/reset/reset_tb.sv \
+	  $(RESET_FINAL_FAULT_BUILD)/netlist.v $(CHECKS_MODELS) > $(RESET_FINAL_FAULT_BUILD)/compile.log 2>&1 \
+	  || { grep -v 'ifnone with an edge' $(RESET_FINAL_FAULT_BUILD)/compile.log | tail -20; exit 1; }
+	$(call icarus_run,$(RESET_FINAL_FAULT_BUILD),reset_tb,$(RESET_TIMEOUT))
+	test "$$(cat $(RESET_FINAL_FAULT_BUILD)/status)" = 1
+	grep -qx 'RESET X FAIL' $(RESET_FINAL_FAULT_BUILD)/simulation.log
+	grep -Eq '^u_sig_ram +samples +[0-9]+ +unknown +[1-9]' $(RESET_FINAL_FAULT_BUILD)/simulation.log
+	@echo "the reset check on the final netlist reported the unknown signature RAM enables as it must"
 
 # The signature RAM's write sequencer loses its reset in a copy of the RTL, so the macro's enables start
 # unknown and stay so while the chip is idle. The target passes only when the check reports them.

@@ -1,5 +1,12 @@
 `timescale 1ns/1ps
 
+// The final netlist has no core_rst_n net: with test_mode low the core reset is the synchronizer's output.
+`ifdef FINAL_NETLIST
+  `define CORE_RESET (dut.\u_core_reset_sync.second_stage )
+`else
+  `define CORE_RESET dut.core_rst_n
+`endif
+
 module reset_tb;
 
   // Minimum reset length of the specification
@@ -154,8 +161,8 @@ module reset_tb;
     end
 
     // A chip still held in reset would pass the checks above trivially.
-    if (dut.core_rst_n !== 1'b1 || dut.probe_rst_n !== 1'b1 || dut.rd_rst_n !== 1'b1) begin
-      $display("reset not released: core %b probe %b readout %b", dut.core_rst_n, dut.probe_rst_n, dut.rd_rst_n);
+    if (`CORE_RESET !== 1'b1 || dut.probe_rst_n !== 1'b1 || dut.rd_rst_n !== 1'b1) begin
+      $display("reset not released: core %b probe %b readout %b", `CORE_RESET, dut.probe_rst_n, dut.rd_rst_n);
       failures++;
     end
 
