@@ -40,6 +40,10 @@ foreach inst [$block getInsts] {
   set output [$inst findITerm X]
   set drives_sinks 0
   foreach iterm [[$output getNet] getITerms] {
+    # Antenna diodes on a tree net are no sinks.
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
     if {$iterm ne $output && ![string match clkbuf_* [[$iterm getInst] getName]]} {
       set drives_sinks 1
     }

@@ -222,10 +222,12 @@ with open(f"{kit}/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef") as handle:
     directions = dict(re.findall(r"LAYER (\w+)\s+TYPE\s+ROUTING ;\s+DIRECTION\s+(\w+) ;", handle.read()))
 
 
-def fill_metal(purpose, width_rule, minimum_rule, space_rule, keep_rule, trans_rule, density_rules):
+def fill_metal(purpose, width_rule, minimum_rule, space_rule, keep_rule, trans_rule, density_rules, aim=None,
+               dense=False):
     start = time.time()
     width, minimum, space = rule(width_rule), rule(minimum_rule), rule(space_rule)
-    aim = sum(rules[name] for name in density_rules) / len(density_rules)
+    if aim is None:
+        aim = sum(rules[name] for name in density_rules) / len(density_rules)
     pitch = max(on_grid(width / math.sqrt(aim)), on_grid(width + space))
     large = fill_cell(f"trc_fill_{purpose.lower()}", f"{purpose}.filler", width, width)
     gap_cells = []
@@ -254,15 +256,37 @@ def fill_metal(purpose, width_rule, minimum_rule, space_rule, keep_rule, trans_r
     for key in sorted(tiles):
         tile, allowed = tiles[key]
         placed = fill(tile, allowed, large, steps, space)
-        gaps = allowed - placed.sized(pitch - width)
+        gaps = allowed - placed.sized(space if dense else pitch - width)
         for cell, gap_steps in gap_cells:
             gaps -= fill(tile, gaps, cell, gap_steps, space, anchored=False).sized(space)
+        if dense:
+            # What is left is cut on a grid of large squares, and every piece at least the minimum
+            # fill width across goes in as a polygon.
+            half = space // 2
+            inner = tile.enlarged(-half, -half)
+            rest = gaps & db.Region(inner)
+            rest = rest.sized(-(minimum // 2)).sized(minimum // 2)
+            squares = db.Region()
+            pitch_squares = width + space
+            x0 = die.left + half + (inner.left - die.left) // pitch_squares * pitch_squares
+            y0 = die.bottom + half + (inner.bottom - die.bottom) // pitch_squares * pitch_squares
+            for x in range(x0, inner.right, pitch_squares):
+                for y in range(y0, inner.top, pitch_squares):
+                    squares.insert(db.Box(x, y, x + width, y + width))
+            pieces = (rest & squares).sized(-(minimum // 2)).sized(minimum // 2)
+            top.shapes(layer(f"{purpose}.filler")).insert(pieces)
     print(f"filled {purpose} in {time.time() - start:.0f} s", flush=True)
 
 
+# Metal2 and Metal3 carry most of the short wiring in the logic. In the densest 800 um window of eco-5
+# their wires left room for fill only between them, and the window came to 23.1% and 24.7% against the
+# 25% minimum. Both take gap fill right beside their large squares and then polygon pieces of what is
+# left, and both stay well under the 60% global maximum (36.7% and 47.7% before).
+denser = {2: (0.58, True), 3: (0.55, True)}
 for number in range(1, 6):
     density_rules = ("M1_j", "M1_k") if number == 1 else ("Mn_j", "Mn_k")
-    fill_metal(f"Metal{number}", "MFil_a2", "MFil_a1", "MFil_b", "MFil_c", "MFil_d", density_rules)
+    aim, dense = denser.get(number, (None, False))
+    fill_metal(f"Metal{number}", "MFil_a2", "MFil_a1", "MFil_b", "MFil_c", "MFil_d", density_rules, aim, dense)
 for number in (1, 2):
     fill_metal(f"TopMetal{number}", f"TM{number}Fil_a1", f"TM{number}Fil_a", f"TM{number}Fil_b",
                f"TM{number}Fil_c", f"TM{number}Fil_d", (f"TM{number}_c", f"TM{number}_d"))

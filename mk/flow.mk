@@ -137,14 +137,16 @@ TARGETS_BUILD := build/targets
 check-targets: $(TARGETS_DATABASE) flow/check_targets.tcl flow/macros.tcl flow/check_floorplan.tcl $(FLOW_SETTINGS)
 	CHECK_DATABASE=$(TARGETS_DATABASE) $(OPENROAD_RUN) flow/check_targets.tcl
 
-# The check must fail on every fault that the fault script plants, each with a measured figure.
+# The check must fail on every fault that the fault script plants, each with a measured figure. The
+# weakened probe_clk branch is judged at slow: on eco-5 it spread the registers by 0.804 ns there and by
+# only 0.332 ns at fast, where the stronger cells hide it.
 check-targets-fault: $(TARGETS_DATABASE) flow/check_targets.tcl flow/check_targets_fault.tcl $(FLOW_SETTINGS)
 	mkdir -p $(TARGETS_BUILD)
 	CHECK_DATABASE=$(TARGETS_DATABASE) $(OPENROAD_RUN) flow/check_targets_fault.tcl
 	CHECK_DATABASE=$(FLOW_BUILD)/targets_fault.odb $(OPENROAD_RUN) flow/check_targets.tcl > $(TARGETS_BUILD)/fault.log; \
 	  status=$$?; grep -E ' (PASS|FAIL|INFO)$$' $(TARGETS_BUILD)/fault.log; \
 	  if [ $$status -eq 0 ]; then echo "the target check passed a faulty database"; exit 1; fi
-	for target in "offset dict_write slow" "skew probe_clk fast" "hold cell share" "pad order west"; do \
+	for target in "offset dict_write slow" "skew probe_clk slow" "hold cell share" "pad order west"; do \
 	  grep "^$$target " $(TARGETS_BUILD)/fault.log | grep -v "not measured" | grep -q ' FAIL$$' \
 	    || { echo "the target check missed the fault in $$target"; exit 1; }; \
 	done

@@ -305,6 +305,100 @@ limit on the estimate of an unrouted net, and the clock step's new branches shif
 lookup registers; both need the next repair round to judge new nets on the fitted estimate rather than on
 no wire.
 
+Rebuild and repair eco-5
+========================
+
+The build machine was replaced, so every stage ran again from synthesis on a clean build folder with the
+committed scripts (commit ``a41b76f`` and its parent for the stages up to the route, 6 threads, now the
+flow's pinned count). The rebuilt pass, route-5, repeated route-4 to the picosecond: 0.73 ns of setup
+miss at global route before its repair, and routed and extracted::
+
+   Routed, extracted:
+   worst slack max 0.243
+   tns max 0.00
+   worst slack min -0.048
+
+Causes and fixes
+----------------
+
+Each fix below answers a line of eco-4's sign-off and was judged on route-5's extracted routes before
+any routing.
+
+- Setup. eco-4's worst path ran through a buf_1 that ``repair_design`` added for fanout, 0.98 ns once
+  routed. The repair now leaves buf_1 out (``set_dont_use``), so no minimum-size buffer drives a net that
+  was judged unrouted.
+- Electrical. Every routing round routes the 3,009 nets on macro pins again (DRT-1010), and their slew
+  and load moved between routes (a dictionary data input from 0.63 to 1.06 ns in eco-4). A macro input
+  whose slew exceeds 0.45 ns at the slow corner now gets a buf_2 beside the pin, and a macro output whose
+  load exceeds 45 fF a buf_4 beside it that drives all its loads. eco-5 guarded 59 pins.
+- Clock slew. The two rd_clk reset synchronizer flops sit 1.1 mm from their leaf buffer
+  (``clkbuf_2_1_0_rd_clk_core_regs``). A tree net whose far sinks exceed 0.20 ns at slow, about 0.14 ns at
+  typical, now gets a buf_8 at their centre. eco-5 buffered that net and one core_clk net with four sinks.
+- Clock offsets. A retapped pin buffer is judged with an allowance for its new wire, 0.25 ps per um at
+  slow and 0.15 at fast of the distance to the nearest pin on the tap net.
+
+Run eco-5
+---------
+
+The clock step found the macro pins as in eco-4, retapped way1 and way3 A_CLK, way2 B_CLK and bank1 A_CLK,
+and put delay cells on bank2, bank3 and the signature RAM. The repair added 27 buffers for electrical
+limits, 59 guard buffers and 102 hold buffers; its estimate read +0.243 ns of setup and +0.051 ns of
+hold, and 381 nets had new or moved cells. Round 1 routed 4,414 nets clean in five iterations; its 13
+antenna nets took diodes that left 30 nets without wires. Round 2 routed those with the macro nets
+(3,042) and ended at 4 violations, round 3 (3,047 nets) ended clean, and its two antenna nets took one
+round of diodes. Extracted::
+
+   Final, extracted:
+   worst slack max 0.255
+   tns max 0.00
+   worst slack min 0.004
+
+The worst setup path runs from ``u_core.u_dict.rdata_q[81]`` to a dictionary set's clock gate. Sign-off
+on eco-5 passed slack, electrical and clocks (``signoff run --only slack,clocks,electrical``), and the
+three pending rows went.
+
+Our target check on eco-5 met utilization (52.98%), hold cells (0.85%), skew (core_clk 0.528 / 0.270 ns,
+probe_clk 0.255 / 0.109, rd_clk 0.335 / 0.180 at slow / fast) and insertion (2.891 ns at slow). Four
+offset pins still miss their window, and all four are the retapped ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Judged by the step, slow / fast (ns)
+     - Routed, slow / fast (ns)
+     - Window
+   * - way1 A_CLK
+     - -0.187 / -0.111
+     - -0.038 / +0.016
+     - -0.30 to 0.00
+   * - way3 A_CLK
+     - -0.188 / -0.110
+     - -0.035 / +0.019
+     - -0.30 to 0.00
+   * - way2 B_CLK
+     - +0.023 / -0.002
+     - +0.099 / +0.073
+     - -0.25 to +0.05
+   * - bank1 A_CLK
+     - +0.060 / +0.025
+     - +0.044 / +0.014
+     - -0.30 to 0.00
+
+The allowance did not cover the cause. way1 and way3 were both retapped onto ``clknet_3_1_0``, each with a
+buf_16 pin buffer, and each was judged before the other loaded the net; the net also drives way1's B_CLK
+buffer, which moved 35 ps later. A repair after the first one therefore retaps nothing: it tries each
+size of the pin buffer and then the tap net driving the macro pin directly, both judged on routed wires.
+
+Layout
+------
+
+The drc check failed on eco-5's GDS with two density windows, at (800, 1200) to (1600, 2000) um: Metal2
+and its fill at 23.07% and Metal3 at 24.65% against a 25% minimum. In that window Metal2 wires cover
+14.5%, and after the fill's keep-out of 0.42 um only 17.2% of the window can take a 2 um fill square; the
+fill used half of that. ``flow/fill.py`` now packs Metal2's gap fill beside its large squares and spaces
+Metal3's large squares for 55%.
+
 Results
 =======
 

@@ -47,6 +47,8 @@ groute-6   global route   -0.03     -0.42     +0.03     0        -     -        
 route-4    detailed route +0.243    0         -0.048    -        0     -           -        closure.rst
 eco-3      post-route     -         -         -         -        -     -           -        closure.rst
 eco-4      post-route     -0.151    -7.61     -0.010    -        0     1,589,970   -        closure.rst
+route-5    detailed route +0.243    0         -0.048    -        0     -           -        closure.rst
+eco-5      post-route     +0.255    0         +0.004    -        0     1,591,018   -        closure.rst
 ========== ============== ========= ========= ========= ======== ===== =========== ======== ===========
 
 Runs up to groute-2 used N_TRIG = 8; synth-2 and later runs use N_TRIG = 4, the committed value, and
@@ -63,7 +65,9 @@ clock step and the routing rounds, timed extracted after its route. place-5 to r
 on the fitted wire RC and the flow's electrical targets, from route-3's netlist and floorplan, on 6
 threads; route-4's slack is extracted. eco-3 was a second repair of eco-2 with the flow's slew target,
 stopped in its incremental global route after 30 minutes (3,147 cells changed). eco-4 is the repair of
-route-4 on 8 threads, timed extracted after three routing rounds; it is the final database of this round.
+route-4 on 8 threads, timed extracted after three routing rounds. route-5 is the whole flow run again
+from synthesis on a new machine (commit ``a41b76f``, 6 threads), and it repeated route-4's figures;
+eco-5 is its repair, timed extracted after three routing rounds, and the final database.
 
 The stitch-1 slack is a scan input crossing that the SDC then bounded. stitch-2 is the final script and
 SDC, run again to check them, with ideal clocks. The cts-1 figures are those before repair, with the tree

@@ -2,14 +2,15 @@ include = "signoff/trc_chip.limits.toml"
 design = "design.json"
 patience = 4
 
-# Another database may be judged with -D database=PATH, while working.
+# Another database or GDS may be judged with -D database=PATH or -D layout=PATH, while working.
 [vars]
 database = "build/flow/final.odb"
+layout = "build/flow/final.gds"
 
 [files]
 synth = "build/flow/synth.v"
 odb = "$database"
-gds = "build/flow/final.gds"
+gds = "$layout"
 
 [[mode]]
 name = "func"
