@@ -399,6 +399,22 @@ and its fill at 23.07% and Metal3 at 24.65% against a 25% minimum. In that windo
 fill used half of that. ``flow/fill.py`` now packs Metal2's gap fill beside its large squares and spaces
 Metal3's large squares for 55%.
 
+Second repair, eco-6 (stopped)
+------------------------------
+
+Run eco-6 started a second repair on eco-5's extracted routes in a build folder of its own, with the later
+repair's clock step (pin buffer sizes, then the tap net straight to the macro pin, no retaps) and a hold
+margin of 0.03 ns. Its estimate put every pin within its window but one at +0.001 ns::
+
+   dict_read  way1      resized  slow -0.047 fast  0.008 to sg13g2_buf_8
+   dict_read  way3      resized  slow -0.051 fast  0.001 to sg13g2_buf_2
+   dict_write way2      bypassed slow -0.100 fast -0.043 on clknet_5_1_0_core_clk_core_regs
+   store      bank1      bypassed slow -0.159 fast -0.094 on clknet_5_16_0_core_clk_core_regs
+
+It added 19 guard and 9 hold buffers. Its first routing round (3,053 nets) stood at 92, 92 and 77
+violations in iterations five to seven, 59 of them shorts on Metal4, and the eighth iteration had not ended
+after 25 minutes, so the run was stopped. Its database was not used. The shorts were not analysed.
+
 Results
 =======
 
@@ -407,40 +423,54 @@ Results
 
    * - Figure
      - route-3 (second pass)
-     - eco-2 (its first repair)
      - route-4 (third pass)
-     - eco-4 (its repair, final)
+     - eco-4 (its repair)
+     - route-5 (rebuild)
+     - eco-5 (its repair, final)
    * - setup WNS / TNS at slow (ns)
      - -1.716 / -85.32
-     - -1.181 / -111.08
      - +0.243 / 0
      - -0.151 / -7.61
+     - +0.243 / 0
+     - +0.255 / 0
    * - hold WNS at fast (ns)
      - -0.019
-     - -0.105
      - -0.048
      - -0.010
+     - -0.048
+     - +0.004
+   * - slew, capacitance and clock slew misses in sign-off
+     - 27 slew, 32 capacitance
+     - 1 slew, 1 capacitance (our extraction)
+     - 4 slew, 3 capacitance, 2 clock pins
+     - not run
+     - none
    * - core_clk skew, slow / fast (ns)
      - 0.657 / 0.305
      - not measured
-     - not measured
      - 0.540 / 0.299
+     - not measured
+     - 0.528 / 0.270
    * - core_clk insertion, slow (ns)
      - 2.882
      - not measured
-     - not measured
      - 2.904
+     - not measured
+     - 2.891
    * - offset pins within their window
      - 6 of 13
      - not measured
+     - 9 of 13
      - not measured
      - 9 of 13
-   * - utilization
+   * - utilization, without / with antenna diodes
      - 52.15%
      - not measured
-     - not measured
      - 52.97%
+     - not measured
+     - 52.98% / 53.01%
    * - router violations
+     - 0
      - 0
      - 0
      - 0
@@ -449,15 +479,15 @@ Results
 Unchecked or open
 =================
 
-- Setup (-0.151 ns) and hold (-0.010 ns) are missed on the final database; a second repair with the new
-  nets judged on the fitted estimate is the next step, and ``ECO_PASSES="1 2"`` runs it.
-- Four macro clock pins miss their window because the clock step judges its new branches with no wire.
-- DRC and LVS of the final database's GDS, the scan shift and four-state reset simulations on its
-  netlist, ``make handoff`` and a whole ``make signoff`` with ``--record`` were not run in this round.
-  ``signoff run --only`` every other check but mutants ran on it; its verdicts are in the README.
+- Four macro clock pins miss their window on eco-5 (way1 and way3 A_CLK, way2 B_CLK, bank1 A_CLK). The
+  second repair that would have set them (eco-6) did not converge in its routing and was stopped.
+- Utilization is 53.01% when the antenna diodes are counted, 0.01 point over the band.
+- One Metal2 density window misses its 25% minimum (23.4%) after three fill patterns; it stays in
+  ``signoff/pending``.
 - The drain mux was not given a region: with proper drivers the drain path met timing in route-4 where
   it sits, and no register stage was added to the RTL.
 
 The placement of the units on the final database is drawn in ``doc/images/units_final.png`` (``make
-unit-picture``): the drain path's 952 cells, buffers now among them, sit in the store column's channels
-and beside the packer's registers, as on route-3 (``doc/images/units_route3.png``).
+unit-picture``, drawn again on eco-5 and unchanged from eco-4): the drain path's
+952 cells, buffers now among them, sit in the store column's channels and beside the packer's registers,
+as on route-3 (``doc/images/units_route3.png``).

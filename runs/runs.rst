@@ -49,6 +49,7 @@ eco-3      post-route     -         -         -         -        -     -        
 eco-4      post-route     -0.151    -7.61     -0.010    -        0     1,589,970   -        closure.rst
 route-5    detailed route +0.243    0         -0.048    -        0     -           -        closure.rst
 eco-5      post-route     +0.255    0         +0.004    -        0     1,591,018   -        closure.rst
+eco-6      post-route     -         -         -         -        77    -           -        closure.rst
 ========== ============== ========= ========= ========= ======== ===== =========== ======== ===========
 
 Runs up to groute-2 used N_TRIG = 8; synth-2 and later runs use N_TRIG = 4, the committed value, and
@@ -67,7 +68,8 @@ threads; route-4's slack is extracted. eco-3 was a second repair of eco-2 with t
 stopped in its incremental global route after 30 minutes (3,147 cells changed). eco-4 is the repair of
 route-4 on 8 threads, timed extracted after three routing rounds. route-5 is the whole flow run again
 from synthesis on a new machine (commit ``a41b76f``, 6 threads), and it repeated route-4's figures;
-eco-5 is its repair, timed extracted after three routing rounds, and the final database.
+eco-5 is its repair, timed extracted after three routing rounds, and the final database. eco-6 was a
+second repair of eco-5, stopped in its first routing round; its DRC column is the router's count then.
 
 The stitch-1 slack is a scan input crossing that the SDC then bounded. stitch-2 is the final script and
 SDC, run again to check them, with ideal clocks. The cts-1 figures are those before repair, with the tree

@@ -9,7 +9,7 @@ flat timing is what sign-off times.
 
 ![Routed trc_chip](doc/images/routed.png)
 
-The picture is the routed design of the third pass after its post-route repair (runs route-4 and eco-4):
+The picture is the routed design of the final database (runs route-5 and eco-5):
 dictionary ways in the south-west around their lookup channel, trace banks and the signature RAM in a
 column under the north edge on the east side, the pad ring around the core.
 
@@ -18,95 +18,90 @@ column under the north edge on the east side, the pad ring around the core.
 The design is not signed off. RTL freeze is declared at commit `d296596` (one clock gate per dictionary
 set); an RTL change after it needs a reason from a report, a review or a failing test, named in its commit.
 The outline was fixed at freeze for 52% in the routed design: core 2,100 x 2,646 um, die 2,860 x 3,402 um
-(specification, Floorplan). The design is flat, so flat timing is what sign-off times.
+(specification, Floorplan).
 
-The closure work of this round is recorded by class in `runs/closure.rst`. In short:
+The final database is `build/flow/final.odb`, run eco-5: the whole flow rebuilt from synthesis on a clean
+build folder (route-5, the same figures as the third pass's route-4) with one post-route repair (scripts
+of commit `a41b76f`, 6 threads). Its GDS is filled by `flow/fill.py` of commit `FILLCOMMIT`. The closure
+work is recorded by class in `runs/closure.rst` and the runs in `runs/runs.rst`.
 
-- The second pass's setup miss (-1.72 ns) came from the estimates, not the router. The platform's wire RC
-  sets Metal5 capacitance 2.25 times low and every metal's resistance 1.4 to 5.8 times high, so the long
-  drain and lookup nets, driven by X1 cells, were judged light until they were extracted. The flow now
-  estimates with the fitted values and repairs to its own slew (0.65 ns) and wire-length (1,000 um)
-  targets. The third pass (route-4), from global placement with these settings, met setup routed and
-  extracted before any post-route repair (+0.243 ns at the slow corner, TNS 0), with hold at -0.048 ns.
-- The post-route repair (`make eco`) now routes in rounds that converge. A round gives guides only to the
-  nets it routes and takes their wires away: the changed nets, the nets on macro pins and the kept nets
-  over changed cells first, then the nets in and beside each violation, and then any net that the antenna
-  repair's diodes left without wires. It opens with a clock step that sets every macro clock pin on the
-  extracted routes.
-- The macro branches' spread came from the tree stage reckoning 0.4 ps per um of wire to a tap, where the
-  routed branches showed almost none. The tree stage now reckons 0.1 ps per um on the fitted estimate.
+What closed in this round:
 
-### Figures of this round
+- Setup and hold. The repair no longer adds buf_1 cells, which had cost eco-4 0.39 ns once routed. eco-5
+  ends at +0.255 ns of setup and +0.004 ns of hold, extracted.
+- Electrical. Macro pins whose slew or load lies near their limit get a buffer beside the pin before the
+  routing rounds, since every round routes the macro pin nets again. No pin misses its limit.
+- Clock slew. The rd_clk reset synchronizer's flops, 1.1 mm from their leaf buffer, get a buffer of their
+  own. The worst clock pin slew is 127 ps at typical (limit 150).
+- Layout. LVS passes on the final GDS, and DRC passes every rule but one Metal2 density window.
+- The four-state reset simulation now also runs on the final netlist (`make reset-sim-final`).
 
-The database is `build/flow/final.odb`: the third pass (route-4, stage scripts of commit `af9649e`) with
-one post-route repair (eco-4, scripts of commits `8947634` and `13879a4`, three routing rounds). Timing
-figures are our extraction of it (`flow/eco_report.tcl`, sign-off's rules and corner scaling), the clock
-and area figures our target check (`make check-targets`) on the same database, and the check verdicts
-`signoff run --only` on it (folder `build/signoff/final_odb`). The runs are listed in `runs/runs.rst`.
+### Figures of the final database
+
+Timing figures are sign-off's (the whole run below), the clock and area figures our target check (`make
+check-targets`) on the same database.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at the slow corner | met at 8.695 ns | -0.151 ns, TNS -7.61 ns (eco-4, extracted); +0.243 ns before the repair (route-4) | missed |
-| Hold at the fast corner | met | -0.010 ns (eco-4, extracted); -0.048 ns before the repair | missed |
+| Core clock, setup at the slow corner | met at 8.695 ns | +0.255 ns (func), +2.599 ns (shift) | met |
+| Hold at the fast corner | met | +0.004 ns (func), +0.018 ns (shift) | met |
 | Throughput | 100 M vectors/s without loss | `FIGURE sustained_mvps 100` | met in RTL simulation |
 | F to TOK latency | 5 core cycles | 5, asserted in `trc_core` | met in RTL simulation |
-| Utilization | 52% within 1 point | 52.97% (1.590 mm2 of cells, 1.353 mm2 of macros, 5.557 mm2 of core) | met, at the edge |
+| Utilization | 52% within 1 point | 52.98% without the antenna diodes (our target check), 53.01% with them (sign-off's count and our floorplan check) | missed by 0.01 point with the diodes |
 | Signal layers | Metal1 to Metal5 | no signal wire above Metal5 | met |
-| core_clk insertion from the pad | 3.5 ns | 2.904 ns slow, 1.309 ns fast | met |
-| Skew, unplanned core_clk sinks | 0.6 ns | 0.540 ns slow, 0.299 ns fast | met |
-| Skew, probe_clk and rd_clk | 0.5 ns | probe_clk 0.255 / 0.109 ns, rd_clk 0.192 / 0.067 ns (slow / fast) | met |
+| core_clk insertion from the pad | 3.5 ns | 2.891 ns slow, 1.281 ns fast | met |
+| Skew, unplanned core_clk sinks | 0.6 ns | 0.528 ns slow, 0.270 ns fast | met |
+| Skew, probe_clk and rd_clk | 0.5 ns | probe_clk 0.255 / 0.109 ns, rd_clk 0.335 / 0.180 ns (slow / fast) | met |
 | Offsets within 150 ps of plan | dict_read -0.15, dict_write -0.10, store -0.15 ns | 9 of 13 pins met, see the table below | missed |
-| Hold and delay cells | under 8% of cell area | 0.84% | met |
-| Bench run time | under 40 s for all runs | 27.2 s of simulation (`rtl_simulation_s` of the mutant check on commit `dd2cf50`) | met |
+| Hold and delay cells | under 8% of cell area | 0.85% | met |
+| Power on the workload | reported | 61.95 mW at typical | reported |
+| IR drop per rail | within 3% | VDD 0.40%, VSS 0.35% | met |
+| Bench run time | under 40 s for all runs | 20.0 s of simulation (`rtl_simulation_s` of the whole run) | met |
 
-Planned against achieved offsets on the same database, generated by `make offset-table`
+Planned against achieved offsets, generated by `make offset-table` on the final database
 (`doc/offset_table.md`, ns):
 
 | Group | Plan | Slow corner | Fast corner | Verdict |
 |---|---|---|---|---|
-| dict_read (A_CLK of the ways) | -0.15 | -0.118 to +0.154 | -0.042 to +0.093 | way1 and way3 missed |
-| dict_write (B_CLK of the ways) | -0.10 | -0.117 to +0.138 | -0.041 to +0.066 | way2 missed |
-| store (A_CLK of banks and signature RAM) | -0.15 | -0.226 to +0.033 | -0.109 to +0.009 | bank1 missed |
+| dict_read (A_CLK of the ways) | -0.15 | -0.129 to -0.035 | -0.046 to +0.019 | way1 and way3 missed at fast |
+| dict_write (B_CLK of the ways) | -0.10 | -0.129 to +0.099 | -0.046 to +0.073 | way2 missed |
+| store (A_CLK of banks and signature RAM) | -0.15 | -0.225 to +0.044 | -0.107 to +0.014 | bank1 missed |
 
-The four pins that miss are the ones whose pin buffer the post-route clock step moved to another tree net.
-The step judges a new branch with no wire, since the extracted parasitics do not cover it, and each such
-branch came out 0.1 to 0.2 ns later once routed. The pins that it delayed with delay cells landed within
-their window.
+The four pins that miss are those whose pin buffer the repair's clock step moved to another tree net.
+way1 and way3 went onto one net with buf_16 pin buffers, each judged before the other loaded it, and came
+out 0.15 ns later at slow than judged. A second repair that only resizes or bypasses pin buffers on the
+routed wires (run eco-6) brought all four within the window in its estimate, but its first routing round
+stalled at 77 violations after seven iterations and was stopped.
 
-### Sign-off on the final database
+### Sign-off
 
-`signoff run signoff/trc_chip.toml --only` every check but mutants, drc, lvs and record, on
-`build/flow/final.odb` (commit `13879a4` with this README's pending list), ended `SIGNOFF FAIL`:
+`signoff run signoff/trc_chip.toml --record` on the final database and GDS (commit `RUNCOMMIT`, folder
+`build/signoff/trc_chip`) ended `VERDICTLINE`:
 
-- Passed: lock, design, size, bench, structure, crossings, equiv, coverage, placement, antenna,
-  parasitics, corners, grid, power (61.94 mW on the workload), gatesim (24 items on the final netlist), rtl,
-  macros, constrained, exceptions, sdc, ir. Not applicable: frozen, rebuilt, levels, faults.
-- routing and goals passed every item and failed only on their pending rows, which the locked limits'
-  change had made void (signal layers are now the goals `wire_length_TopMetal1_um` and
-  `wire_length_TopMetal2_um`, both 0); the rows are removed.
-- slack: setup -0.151 ns at the slow corner on 163 endpoints, hold -0.010 ns at the fast corner on 2.
-- electrical: four macro data inputs over their slew limit (B_DIN[21] of two dictionary ways at 1.057 ns
-  against 0.595 ns) and three macro outputs 0.6 to 2.0 fF over 64 fF, at the slow corner.
-- clocks: the rd_clk reset synchronizer's clock pins at 195 ps of slew at the typical corner (limit 150).
-- The configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release
-  of over 10,000 cells does; the main rules and density stay.
-- mutants passed on commit `a2502ac` in the CI rehearsal (30 of 30 and 18 of 20). drc, lvs and the record
-  were not run: the GDS of the final database was being streamed when this round ended.
+VERDICTTEXT
 
-Our own checks: the target check above, and on the third pass's placement the floorplan check (placed
-utilization 46.07%) and the scan chain check (chains of 1,135, 1,134, 625, 624 and 43 flops). The scan
-shift and four-state reset simulations and `make handoff` were not run on the final database. Each open
-item stands in `signoff/pending`.
+The configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of
+over 10,000 cells does; the main rules and density stay. `runs/signoff.csv` was written by this run.
+
+Our own checks on the same database: the target check above; the scan shift simulation of all twelve
+chains on the final netlist (`make scan-shift`, chains of 1,135 to 43 flops, all pass); the four-state
+reset simulation on the RTL and on the final netlist (`make reset-sim`, `reset-sim-final`, both pass);
+the scan chain check on the final database (pass); the floorplan check on the final database, which fails
+only its utilization line (53.01% with the antenna diodes). Every fault target fails its check as it must.
+`make handoff` wrote the hand-off views of the final database into `build/handoff`. Each open item stands
+in `signoff/pending`.
 
 Known weaknesses:
 
-- The post-route repair judges the nets it adds on the placement estimate or on no wire. Its fanout
-  buffers are buf_1 cells, 0.8 to 1.0 ns each once routed, and the clock step's new branches came out 0.1
-  to 0.2 ns later than it reckoned. That is why eco-4 lost 0.39 ns of setup against route-4 and four
-  macro clock pins miss their window.
-- Each routing round of the repair reroutes all 3,009 nets on macro pins, because the router cannot read
-  back its own off-grid macro pin access (DRT-1010); a round takes 15 to 25 minutes.
-- Utilization is 52.97%, at the edge of its 1-point band.
+- Utilization sits at the top of its band: 52.98% of the core without antenna diodes, 53.01% with them.
+  The 6,216 tie cells, one for each tied pin, take 45,113 um2 (0.8 points), most of which shared tie
+  cells would save. The 264 antenna diodes take 1,437 um2.
+- One Metal2 density window misses its minimum (23.4% against 25%), see `signoff/pending`.
+- Each routing round of the post-route repair reroutes all 3,009 nets on macro pins, because the router
+  cannot read back its own off-grid macro pin access (DRT-1010); a round takes 15 to 25 minutes, and a
+  later repair's round did not converge in 30.
+- The clock step judges a retapped branch before its wire exists, and two retaps onto one net misled
+  it. Four macro clock pins miss their window.
 - Mutant 105 (a trace bank's write hold under scan_en) survives; no run that must also pass on the scan
   netlist can show it. Mutant 108 is equivalent, argued in `runs/mutants.rst`.
 - The parser queue's room rests on the traffic rates with about one word of margin, and fails if rd_clk
@@ -120,7 +115,7 @@ Known weaknesses:
   `offsets.tcl`, not in one file.
 - The cell count is 54% above the estimate (specification, Size).
 
-## Layout of the repository## Layout of the repository
+## Layout of the repository
 
 | Folder | Contents |
 |---|---|
@@ -153,7 +148,7 @@ command, which is the project's sign-off. `make model` also needs Debian's `rumu
 | `make check-targets` | the targets that sign-off does not measure, on the routed database |
 | `make offset-table`, `offset-sweep` | planned against achieved offsets and the offset sweep, into `doc/` and `spec/` |
 | `make handoff-excerpts` | short excerpts of a sign-off run's reports into `build/handoff/reports` |
-| `make scan-shift`, `reset-sim` | scan shift simulation of every chain, four-state reset simulation |
+| `make scan-shift`, `reset-sim`, `reset-sim-final` | scan shift simulation of every chain, four-state reset simulation on the RTL and on the final netlist |
 | `make place-groups` | worst placed path of each timing group |
 | `make bench` | all bench runs in Verilator |
 | `make model-test` | reference model tests |
@@ -163,7 +158,7 @@ command, which is the project's sign-off. `make model` also needs Debian's `rumu
 The test command that CI runs is `make ci`: the reference model tests, `signoff run signoff/trc_chip.toml
 --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and the early
 sign-off on the placed database. The own checks with a fault target (`place-check-fault`,
-`scan-check-fault`, `check-targets-fault`, `scan-shift-fault`, `reset-sim-fault`, `gds-check-fault`) pass
-only when the check fails on a planted fault.
+`scan-check-fault`, `check-targets-fault`, `scan-shift-fault`, `reset-sim-fault`, `reset-sim-final-fault`,
+`gds-check-fault`) pass only when the check fails on a planted fault.
 
 `build/` holds every result and is not part of the repository.

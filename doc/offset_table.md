@@ -4,19 +4,19 @@ Planned against achieved offsets (ns), from `build/flow/final.odb` with `build/f
 
 | Group | Pin | Plan | Slow | Fast | 150 ps window | Verdict |
 |---|---|---|---|---|---|---|
-| dict_read | all | -0.15 | -0.118 to +0.154 | -0.042 to +0.093 | -0.30 to +0.00 | missed at both |
-| dict_write | all | -0.10 | -0.117 to +0.138 | -0.041 to +0.066 | -0.25 to +0.05 | missed at both |
-| store | all | -0.15 | -0.226 to +0.033 | -0.109 to +0.009 | -0.30 to +0.00 | missed at both |
-| dict_read | way0 A_CLK | -0.15 | -0.118 | -0.042 | -0.30 to +0.00 | met |
-| dict_read | way1 A_CLK | -0.15 | +0.154 | +0.093 | -0.30 to +0.00 | missed at both |
-| dict_read | way2 A_CLK | -0.15 | -0.116 | -0.040 | -0.30 to +0.00 | met |
-| dict_read | way3 A_CLK | -0.15 | -0.030 | +0.022 | -0.30 to +0.00 | missed at fast |
-| dict_write | way0 B_CLK | -0.10 | -0.117 | -0.041 | -0.25 to +0.05 | met |
-| dict_write | way1 B_CLK | -0.10 | -0.032 | +0.019 | -0.25 to +0.05 | met |
-| dict_write | way2 B_CLK | -0.10 | +0.138 | +0.066 | -0.25 to +0.05 | missed at both |
-| dict_write | way3 B_CLK | -0.10 | -0.027 | +0.023 | -0.25 to +0.05 | met |
-| store | bank0 A_CLK | -0.15 | -0.226 | -0.109 | -0.30 to +0.00 | met |
-| store | bank1 A_CLK | -0.15 | +0.033 | +0.009 | -0.30 to +0.00 | missed at both |
-| store | bank2 A_CLK | -0.15 | -0.091 | -0.032 | -0.30 to +0.00 | met |
-| store | bank3 A_CLK | -0.15 | -0.219 | -0.092 | -0.30 to +0.00 | met |
-| store | signature A_CLK | -0.15 | -0.222 | -0.094 | -0.30 to +0.00 | met |
+| dict_read | all | -0.15 | -0.129 to -0.035 | -0.046 to +0.019 | -0.30 to +0.00 | missed at fast |
+| dict_write | all | -0.10 | -0.129 to +0.099 | -0.046 to +0.073 | -0.25 to +0.05 | missed at both |
+| store | all | -0.15 | -0.225 to +0.044 | -0.107 to +0.014 | -0.30 to +0.00 | missed at both |
+| dict_read | way0 A_CLK | -0.15 | -0.129 | -0.046 | -0.30 to +0.00 | met |
+| dict_read | way1 A_CLK | -0.15 | -0.038 | +0.016 | -0.30 to +0.00 | missed at fast |
+| dict_read | way2 A_CLK | -0.15 | -0.126 | -0.044 | -0.30 to +0.00 | met |
+| dict_read | way3 A_CLK | -0.15 | -0.035 | +0.019 | -0.30 to +0.00 | missed at fast |
+| dict_write | way0 B_CLK | -0.10 | -0.129 | -0.046 | -0.25 to +0.05 | met |
+| dict_write | way1 B_CLK | -0.10 | -0.035 | +0.018 | -0.25 to +0.05 | met |
+| dict_write | way2 B_CLK | -0.10 | +0.099 | +0.073 | -0.25 to +0.05 | missed at both |
+| dict_write | way3 B_CLK | -0.10 | -0.031 | +0.021 | -0.25 to +0.05 | met |
+| store | bank0 A_CLK | -0.15 | -0.225 | -0.107 | -0.30 to +0.00 | met |
+| store | bank1 A_CLK | -0.15 | +0.044 | +0.014 | -0.30 to +0.00 | missed at both |
+| store | bank2 A_CLK | -0.15 | -0.183 | -0.073 | -0.30 to +0.00 | met |
+| store | bank3 A_CLK | -0.15 | -0.210 | -0.087 | -0.30 to +0.00 | met |
+| store | signature A_CLK | -0.15 | -0.213 | -0.089 | -0.30 to +0.00 | met |
