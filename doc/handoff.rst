@@ -127,8 +127,19 @@ three clocks at 25 MHz from one tester clock, in phase. Both modes keep the same
 crossings, because the scan flops time their functional inputs in every mode. There are no generated or
 divided clocks.
 
-.. FIGURE: core_clk insertion delay from the pad at the slow corner (make check-targets)
-.. FIGURE: skew of the core_clk, probe_clk and rd_clk registers, slow and fast (make check-targets)
+On the final database (run eco-5, ``make check-targets``) the core_clk registers see 2.891 ns of
+insertion from the pad at the slow corner and 1.281 ns at the fast one. The registers of each clock
+spread as follows:
+
+========== ========= ========= =======
+Clock      Slow      Fast      Limit
+========== ========= ========= =======
+core_clk   0.528 ns  0.270 ns  0.6 ns
+probe_clk  0.255 ns  0.109 ns  0.5 ns
+rd_clk     0.335 ns  0.180 ns  0.5 ns
+========== ========= ========= =======
+
+The worst clock pin slew is 127 ps at the typical corner, sign-off's figure for the whole run.
 
 Scan test
 =========
@@ -163,12 +174,13 @@ Chain            Clock      Scan input         Scan output      Flops
 11               rd_clk     probe_data[11]     rd_data[11]      43
 ================ ========== ================== ================ =======
 
-The lengths were read from the second pass's routed database (``build/flow/antenna.odb``, run route-3)
-by ``flow/check_scan.tcl``, which follows each chain back from its output mux to its ``probe_data`` pad.
+The lengths were first read from the second pass's routed database (run route-3) by
+``flow/check_scan.tcl``, which follows each chain back from its output mux to its ``probe_data`` pad.
 The 12 chains hold all 11,506 scan flops, and a full load takes 1,135 cycles, 45.4 us at 40 ns.
 
-.. FIGURE: chain lengths on final.odb (make final-scan-check), to confirm the table above
-.. FIGURE: result of make scan-shift on the final netlist
+The scan chain check on the final database (``make final-scan-check``, run eco-5) found the same
+lengths. ``make scan-shift`` shifted a pattern through all twelve chains of the final netlist in Icarus
+with the kit's cell models, and every chain returned it with no unknown bit.
 
 Capture cycles (``test_mode`` high, ``scan_en`` low) are not a mode of the constraints, so the hand-off
 makes no timing claim for them.
@@ -207,9 +219,22 @@ At the fast corner a readout output can reach its pin less than 2 ns after rd_cl
 puts delay cells in front of an output pad wherever the fast corner needs them to hold the 2 ns minimum.
 The probe inputs' hold is met by delay cells at the input registers, against probe_clk's insertion.
 
-.. FIGURE: earliest change of rd_data and rd_valid after rd_clk at the pins, fast corner (output hold)
-.. FIGURE: latest settling of rd_data and rd_valid after rd_clk at the pins, slow corner (output setup)
-.. FIGURE: setup and hold slack of the probe inputs and rd_rdy, slow and fast corners
+The slack against these windows on the final database, in mode ``func``, is below. It comes from our
+extraction of eco-5 in the flow's own session (``flow/load.tcl``, both corners loaded), which follows
+sign-off's extraction and corner scaling.
+
+========================== ==================== ====================
+Ports                      Setup, slow / fast   Hold, slow / fast
+========================== ==================== ====================
+rd_data, rd_valid          +4.380 / +8.561 ns   +3.538 / +0.090 ns
+probe_data, probe_valid,   +3.233 / +4.132 ns   +0.109 / +0.560 ns
+probe_cfg
+rd_rdy                     +9.141 / +10.008 ns  +1.547 / +1.757 ns
+========================== ==================== ====================
+
+A readout beat therefore settles 4.38 ns inside its 12 ns at the slow corner, and at the fast corner it
+changes 90 ps after the 2 ns hold that the host needs. The probe inputs' hold is tightest at the slow
+corner (109 ps, at ``input_data[22]``).
 
 Power and IR drop
 =================
@@ -226,8 +251,17 @@ TopMetal2 pin shapes. It leaves out the pads' own current, and IOVDD and IOVSS a
 they feed no logic cell or macro. The limit is 3% on each rail. Since the chip is one level, the whole
 limit belongs to it and the package's drop is on top.
 
-.. FIGURE: total power on the workload and its split by kind and by group of cells (reports/power.txt)
-.. FIGURE: worst static drop on VDD and VSS in mV and %, reports/ir_drop.txt
+The whole sign-off run on the final database (run eco-5) gave these figures:
+
+===================== ========== ====================================================
+Figure                Value      Split
+===================== ========== ====================================================
+Total power           61.95 mW   internal 30.63, switching 31.29, leakage 0.03 mW
+By group of cells                clock 24.26, pads 19.61, sequential 8.13,
+                                 combinational 8.00, macros 1.96 mW
+Static drop on VDD    4.84 mV    0.40% of 1.2 V, at ``clkload321`` (2000.4, 1658.9 um)
+Static drop on VSS    4.21 mV    0.35%, at ``clkbuf_2_3_0_core_clk_core_regs``
+===================== ========== ====================================================
 
 Planned against achieved offsets
 ================================
@@ -246,7 +280,18 @@ store       A_CLK of the four trace banks and the signature   -0.15 ns
             RAM
 =========== ================================================= ========
 
-.. FIGURE: achieved offsets of each group, slow and fast, as two more columns of the table above
+On the final database (run eco-5, ``make offset-table``) the groups landed as below, in ns. Nine of the
+thirteen pins lie within their window. way1 and way3 A_CLK miss at the fast corner by 16 and 19 ps, way2
+B_CLK by 49 ps at slow and 23 ps at fast, and bank1 A_CLK by 44 and 14 ps. The offset sweep in the
+specification's Timing section shows that all four still lie inside their timing windows.
+
+=========== ======== ==================== ====================
+Group       Plan     Slow                 Fast
+=========== ======== ==================== ====================
+dict_read   -0.15    -0.129 to -0.035     -0.046 to +0.019
+dict_write  -0.10    -0.129 to +0.099     -0.046 to +0.073
+store       -0.15    -0.225 to +0.044     -0.107 to +0.014
+=========== ======== ==================== ====================
 
 Open and waived items
 =====================
@@ -274,8 +319,8 @@ pad meets its I/O cell, and does not count them, and ``reports/drc.txt`` lists t
 antenna check cannot judge the inputs of ``bondpad_70x70`` and ``sg13g2_IOPadOut16mA``, whose LEF gives no
 gate area.
 
-The routing limit counts the bond pads' TopMetal2 port shapes as nets above Metal5, and the row
-``trc_chip:routing:top_layer`` stands in the pending list for it. No signal wire lies above Metal5.
+The routing check holds the signal wires to Metal5 by two goals, no signal wire on TopMetal1 or
+TopMetal2, and both are 0 um on the final database.
 
 Known weaknesses
 ================
@@ -285,14 +330,19 @@ Known weaknesses
 - Only shift is timed in test mode. Capture cycles have no constraints of their own.
 - The timing models are written in mode ``func`` only. A user of ``shift`` times with the netlist, the
   SPEF and ``trc_chip_shift.sdc``.
-- The macro clock branches spread across their pins once routed, far more than the tree stage estimated,
-  which makes the offset targets hard to hold at the slow corner.
-- The post-route repair's incremental route has not ended clean on either pass, because nets that keep
-  their wires have no guides and cannot move.
+- The macro clock branches spread across their pins once routed, far more than the tree stage estimated.
+  The post-route repair's clock step sets them again on the routed wires, but it judges a moved branch
+  before its wire exists, and four pins of the final database miss their offset window.
+- The post-route repair routes in rounds that end clean, but each round routes all 3,009 nets on macro
+  pins again (DRT-1010), and a second repair's first round did not converge (run eco-6).
+- Utilization is 52.98% without the antenna diodes and 53.01% with them, at the top of its band.
+- One Metal2 density window misses its 25% minimum (23.4%), listed in ``signoff/pending``.
 - The cell count is 54% above the first estimate (specification, Size).
 - In one of four trial runs on the second pass's database, the fast session stopped after
   ``write_timing_model`` had written a complete file, with ``invalid command name "f/trc_chip_fast.lib"``.
   The file equalled those of the three runs that ended cleanly, and the error did not come back. make stops
   on it, so a repeat of ``make handoff`` is the remedy.
 
-.. FIGURE: state of each weakness above at the final run, and any new one
+Mutant 105 (a trace bank's write hold under ``scan_en``) survives the bench, since no run that must also
+pass on the scan netlist can show it, and the parser queue's room rests on the traffic rates with about
+one word of margin (``runs/mutants.rst``).
