@@ -33,3 +33,11 @@ handoff: $(FLOW_BUILD)/final.gds flow/handoff.tcl flow/handoff_readme.txt
 handoff-excerpts: flow/handoff_excerpts.py signoff/trc_chip.toml
 	python3 flow/handoff_excerpts.py --config signoff/trc_chip.toml $(SIGNOFF_OUT) $(HANDOFF_DIR)/reports
 	$(handoff_checksums)
+
+# The short excerpts of the hand-off's reports are committed in doc/signoff, the worst paths are not.
+.PHONY: signoff-excerpts
+signoff-excerpts:
+	mkdir -p doc/signoff
+	for file in index timing_summary power ir_drop drc lvs; do \
+	  cp $(HANDOFF_DIR)/reports/$$file.txt doc/signoff/$$file.txt || exit 1; \
+	done
