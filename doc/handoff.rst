@@ -7,8 +7,8 @@ Suni-TRC is a trace capture die in IHP SG13G2 with its own pad ring, implemented
 views below. The ports, registers and functional behaviour are in :doc:`interface`, and the derivation of
 the budgets and the floorplan is in the specification's Timing and floorplan section.
 
-Places that need a figure of the final sign-off run are marked in the source of this note by a comment
-``.. FIGURE:`` naming the figure. Figures that are given here name the run or database that gave them.
+Every figure here names the run or database that gave it. The final database is run eco-5, and its
+whole sign-off run is the one that the figures quote.
 
 .. contents::
    :local:
@@ -27,6 +27,7 @@ File                 Contents
 trc_chip.gds         layout streamed with the kit's cells and macros, with the seal ring and metal fill
 trc_chip.lef         abstract LEF of the die
 trc_chip.v           netlist, without fill cells, antenna diodes and bond pads
+trc_chip_lvs.v       netlist of every cell, fill, diodes and bond pads included, with supply pins
 trc_chip_pads.csv    one row per pad: instance, cell, port, edge, slot, bond pad and its centre in um
 trc_chip_func.sdc    constraints of mode ``func``, as the timer resolved them
 trc_chip_shift.sdc   constraints of mode ``shift``, as the timer resolved them
@@ -47,7 +48,7 @@ OpenROAD four times on ``flow/handoff.tcl``, one session for each value of ``HAN
 ========= ==================================================================================
 Session   Writes
 ========= ==================================================================================
-physical  trc_chip.lef, trc_chip.v and trc_chip_pads.csv
+physical  trc_chip.lef, trc_chip.v, trc_chip_lvs.v and trc_chip_pads.csv
 slow      trc_chip_func.sdc and trc_chip_slow.lib, from the slow SPEF
 fast      trc_chip_fast.lib, from the fast SPEF
 shift     trc_chip_shift.sdc
@@ -300,7 +301,20 @@ Every check that sign-off runs and that does not pass stands in ``signoff/pendin
 reason, and every target of our own in the same file under its own key. The hand-off carries the
 pending list of the final run as it stands.
 
-.. FIGURE: sign-off verdict of the final run, and its pending rows
+The whole sign-off run on the final database (``signoff run --record``, run eco-5, folder
+``build/signoff/trc_chip``) ended ``SIGNOFF OPEN``: 28 checks passed and drc is open on its pending row.
+The pending list holds three rows:
+
+===================================== ===============================================================
+Row                                   Figure
+===================================== ===============================================================
+``trc_chip:drc:rule/M2Fil.h``         one 800 um window at 23.4% of Metal2 and fill, against 25%
+``check_targets``                     four macro clock pins outside their 150 ps offset window
+``final_floorplan_check``             utilization 53.01% with the antenna diodes, against 53%
+===================================== ===============================================================
+
+The last two are targets of our own, which sign-off does not measure. ``doc/signoff`` holds the short
+excerpts of the run's reports that ``reports/`` carries in full.
 
 Sign-off accepts some conditions by a written reason in ``signoff/trc_chip.toml``, and these are not
 failures:

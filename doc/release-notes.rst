@@ -11,8 +11,11 @@ compresses the stream against a 2,048-entry dictionary into a 2,048-word trace r
 signatures per window, and drains trace, dictionary and signatures on a 16-bit valid/ready port in rd_clk.
 The die is 2,860 x 3,402 um with 82 pads in 104 slots.
 
-.. FIGURE: commit of the release and the sha256 of build/flow/final.odb (build/handoff/README)
-.. FIGURE: sign-off verdict of the release run (build/handoff/reports/index.txt)
+Release 1.0 is the commit of main tagged ``v1.0``. Its views come from the database of run eco-5, whose
+sha256 ``build/handoff/README`` gives with the commit of the scripts. The release is not signed off.
+The whole sign-off run on it ended ``SIGNOFF OPEN`` with one density window of the DRC open, and the
+release run (``signoff run --release``) RELEASEVERDICT. The open items are listed at the end of these
+notes.
 
 Contents
 --------
@@ -24,7 +27,9 @@ Contents
 - The specification, the interface note, the design review and this release's hand-off note
   (:doc:`handoff`).
 
-.. FIGURE: logic cells, placed cell area and utilization of the final database
+The final database holds 78,161 placed cells (47,621 logic cells from synthesis), 1,592,455 um2 of
+standard cells and 1,353,113 um2 of macros in a core of 5,556,600 um2: 53.01% with the antenna diodes and
+52.98% without them.
 
 Hand-off views
 --------------
@@ -38,16 +43,33 @@ of every file. :doc:`handoff` describes each one and how it is made.
 - ``trc_chip_slow.spef`` and ``trc_chip_fast.spef``
 - ``reports/``, excerpts of the sign-off run
 
-.. FIGURE: name of the sign-off run folder that reports/ was written from
+``reports/`` was written from ``build/signoff/trc_chip``, the folder of the whole run.
 
 Results
 -------
 
-.. FIGURE: worst setup and hold slack in both modes at the slow and fast corners (reports/timing_summary.txt)
-.. FIGURE: planned against achieved offsets at both corners (make check-targets)
-.. FIGURE: core_clk insertion and the skew of each clock (make check-targets)
-.. FIGURE: power on the sustained workload and the worst static drop on VDD and VSS (reports/power.txt, reports/ir_drop.txt)
-.. FIGURE: DRC and LVS results (reports/drc.txt, reports/lvs.txt)
+All figures are of run eco-5, from the whole sign-off run and ``make check-targets``.
+
+====================================== =================================================
+Figure                                 Value
+====================================== =================================================
+Setup, func, slow / fast               +0.255 / +4.132 ns
+Hold, func, slow / fast                +0.065 / +0.004 ns
+Setup, shift, slow / fast              +2.599 / +6.361 ns
+Hold, shift, slow / fast               +0.109 / +0.018 ns
+core_clk insertion, slow / fast        2.891 / 1.281 ns
+Skew core_clk, probe_clk, rd_clk, slow 0.528, 0.255, 0.335 ns
+Skew core_clk, probe_clk, rd_clk, fast 0.270, 0.109, 0.180 ns
+Offsets within 150 ps of plan          9 of 13 pins
+Power on the sustained workload        61.95 mW at typical
+Static drop, VDD / VSS                 0.40% (4.84 mV) / 0.35% (4.21 mV)
+DRC, main rules and density            one Metal2 density window open, Pad.fR markers of the kit's pads not counted
+LVS                                    25 of 25 items pass
+====================================== =================================================
+
+The offsets of each group, slow and fast, are in ``doc/offset_table.md``: dict_read -0.129 to -0.035
+and -0.046 to +0.019 ns, dict_write -0.129 to +0.099 and -0.046 to +0.073 ns, store -0.225 to +0.044 and
+-0.107 to +0.014 ns.
 
 What is open
 ------------
@@ -56,4 +78,7 @@ Everything that did not pass in the release run stands in ``signoff/pending`` wi
 and the hand-off note lists the known weaknesses. Capture cycles in test mode have no constraints, and the
 timing models cover mode ``func`` only.
 
-.. FIGURE: pending rows of the release run, one line each with its figure
+- ``trc_chip:drc:rule/M2Fil.h``: one 800 um window at 23.4% of Metal2 and fill, against 25%.
+- ``check_targets``: way1 and way3 A_CLK at +0.016 and +0.019 ns at fast (window up to 0), way2 B_CLK at
+  +0.099 / +0.073 ns (up to +0.05), bank1 A_CLK at +0.044 / +0.014 ns (up to 0).
+- ``final_floorplan_check``: utilization 53.01% with the antenna diodes, against 53%.

@@ -21,6 +21,7 @@ read_db $flow_build/final.odb
 if {$view eq "physical"} {
   write_abstract_lef $handoff/trc_chip.lef
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_antennanp bondpad_70x70} $handoff/trc_chip.v
+  write_verilog -include_pwr_gnd $handoff/trc_chip_lvs.v
 
   # PAD LIST
   set block [ord::get_db_block]
