@@ -31,9 +31,9 @@ $(CHECKS_CELLS): $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v mk/checks
 	done
 	mv $@.tmp $@
 
-# Compile a testbench and its netlist: $(1) work folder, $(2) top module, $(3) sources
+# Compile a testbench and its netlist: $(1) work folder, $(2) top module, $(3) sources, $(4) more flags
 define icarus_compile
-	$(ICARUS) -I $(1) -s $(2) -o $(1)/$(2).vvp $(3) $(CHECKS_MODELS) > $(1)/compile.log 2>&1 \
+	$(ICARUS) $(4) -I $(1) -s $(2) -o $(1)/$(2).vvp $(3) $(CHECKS_MODELS) > $(1)/compile.log 2>&1 \
 	  || { grep -v 'ifnone with an edge' $(1)/compile.log | tail -20; exit 1; }
 endef
 
@@ -112,9 +112,7 @@ RESET_FINAL_BUILD := $(CHECKS_BUILD)/reset_final
 
 reset-sim-final: $(CHECKS_CELLS)
 	$(call scan_netlist,$(RESET_FINAL_BUILD))
-	$(ICARUS) -DFINAL_NETLIST -s reset_tb -o $(RESET_FINAL_BUILD)/reset_tb.vvp checks/reset/reset_tb.sv \
-	  $(RESET_FINAL_BUILD)/netlist.v $(CHECKS_MODELS) > $(RESET_FINAL_BUILD)/compile.log 2>&1 \
-	  || { grep -v 'ifnone with an edge' $(RESET_FINAL_BUILD)/compile.log | tail -20; exit 1; }
+	$(call icarus_compile,$(RESET_FINAL_BUILD),reset_tb,checks/reset/reset_tb.sv $(RESET_FINAL_BUILD)/netlist.v,-DFINAL_NETLIST)
 	$(call icarus_run,$(RESET_FINAL_BUILD),reset_tb,$(RESET_TIMEOUT))
 	test "$$(cat $(RESET_FINAL_BUILD)/status)" = 0
 	grep -qx 'RESET X PASS' $(RESET_FINAL_BUILD)/simulation.log
@@ -127,9 +125,7 @@ reset-sim-final-fault: $(CHECKS_CELLS)
 	perl -0pi -e 's/(\\u_core\.u_sigbank\.write_active\S* +\([^;]*?\.RESET_B\()[^)]*\)/$${1}1'"'"'b1)/' \
 	  $(RESET_FINAL_FAULT_BUILD)/netlist.v
 	grep -A3 'u_sigbank.write_active' $(RESET_FINAL_FAULT_BUILD)/netlist.v | grep -q "RESET_B(1'b1)"
-	$(ICARUS) -DFINAL_NETLIST -s reset_tb -o $(RESET_FINAL_FAULT_BUILD)/reset_tb.vvp checks/reset/reset_tb.sv \
-	  $(RESET_FINAL_FAULT_BUILD)/netlist.v $(CHECKS_MODELS) > $(RESET_FINAL_FAULT_BUILD)/compile.log 2>&1 \
-	  || { grep -v 'ifnone with an edge' $(RESET_FINAL_FAULT_BUILD)/compile.log | tail -20; exit 1; }
+	$(call icarus_compile,$(RESET_FINAL_FAULT_BUILD),reset_tb,checks/reset/reset_tb.sv $(RESET_FINAL_FAULT_BUILD)/netlist.v,-DFINAL_NETLIST)
 	$(call icarus_run,$(RESET_FINAL_FAULT_BUILD),reset_tb,$(RESET_TIMEOUT))
 	test "$$(cat $(RESET_FINAL_FAULT_BUILD)/status)" = 1
 	grep -qx 'RESET X FAIL' $(RESET_FINAL_FAULT_BUILD)/simulation.log

@@ -36,6 +36,31 @@ What closed in this round:
 - Layout. LVS passes on the final GDS, and DRC passes every rule but one Metal2 density window.
 - The four-state reset simulation now also runs on the final netlist (`make reset-sim-final`).
 
+### Release 1.0 and hand-off views
+
+This is release 1.0, the commit of main tagged `v1.0`. It is not signed off: the whole sign-off run ended
+`SIGNOFF OPEN` on one DRC density window, and the release run (`signoff run --release`) RELEASEVERDICT.
+The open items below stand with their best figures, and `doc/release-notes.rst` says the same in short.
+
+`make handoff` and `make handoff-excerpts` wrote the views from the final database (run eco-5, database
+sha256 `17b62790...8c24`) at commit `800eee2`, whose code the release commit carries unchanged.
+`doc/handoff.rst` describes each view and how it is made, and `doc/signoff` holds the short excerpts of
+the whole run's reports.
+
+| View | Contents | sha256 |
+|---|---|---|
+| `trc_chip.gds` | filled, sealed layout | `7059aa5e8d5305a8930f96140a21b3fc882eeed6a9961d4ed97251739cdcc906` |
+| `trc_chip.v` | netlist for simulation, without fill, diodes and bond pads | `699193a9bc2228fe0be41759ad04289ffb14c782a07d9410a2872aed27e8ab64` |
+| `trc_chip_lvs.v` | netlist of every cell with supply pins, for LVS | `0c05789ada55ac015475dbb64c18d1e118af56b144afb28565a3eaf465a61ea2` |
+| `trc_chip_func.sdc` | constraints of mode func as signed off | `68ba3a4ffbcc53c1cf4d23cdd582053bde6d8aaa622158533075640a34f080f0` |
+| `trc_chip_shift.sdc` | constraints of mode shift as signed off | `09256bfd61269fb5fa57639c458dfc79934159952c52e9622b419423d8bcfb6c` |
+| `trc_chip_slow.spef` | parasitics, slow corner | `275c4e67dfce91214a86a92ba156c35a5f37115db0faf3667993cd0a33c41d27` |
+| `trc_chip_fast.spef` | parasitics, fast corner | `e4877ba477174c41185c4fc925343b97c2de97463a5b810009e3ef1efab76aea` |
+| `trc_chip.lef` | abstract LEF | `0e92746daed01ab4f6a62403296d151f4018719a13c2a0204dc61d5650b4807d` |
+| `trc_chip_slow.lib` | timing model, slow corner, mode func | `ee9e54ed4f8086a97c289a62efb41045fb2de300aa87407ee69f2c78ab3579b3` |
+| `trc_chip_fast.lib` | timing model, fast corner, mode func | `f319d7b67d7a9d012b954b34b2d8096100e1efec8a3728acd5a2eab4fbcf7d28` |
+| `trc_chip_pads.csv` | pad list: name, edge, slot, bond-pad centre | `ef8beb695fbb41c6fff2ef51ac9d36410487824896ff6efd8fd928e882d1dcff` |
+
 ### Figures of the final database
 
 Timing figures are sign-off's (the whole run below), the clock and area figures our target check (`make
