@@ -14,7 +14,8 @@ The die is 2,860 x 3,402 um with 82 pads in 104 slots.
 Release 1.0 is the commit of main tagged ``v1.0``. Its views come from the database of run eco-5, whose
 sha256 ``build/handoff/README`` gives with the commit of the scripts. The release is not signed off.
 The whole sign-off run on it ended ``SIGNOFF OPEN`` with one density window of the DRC open, and the
-release run (``signoff run --release``) RELEASEVERDICT. The open items are listed at the end of these
+release run (``signoff run --release``) ended ``SIGNOFF FAIL``: 29 checks passed, the record among them,
+and drc failed on the same window, since a release allows no pending row. The open items are listed at the end of these
 notes.
 
 Contents

@@ -39,8 +39,10 @@ What closed in this round:
 ### Release 1.0 and hand-off views
 
 This is release 1.0, the commit of main tagged `v1.0`. It is not signed off: the whole sign-off run ended
-`SIGNOFF OPEN` on one DRC density window, and the release run (`signoff run --release`) RELEASEVERDICT.
-The open items below stand with their best figures, and `doc/release-notes.rst` says the same in short.
+`SIGNOFF OPEN` on one DRC density window, and the release run (`signoff run --release`, folder
+`build/signoff/release`, on the same database and GDS) ended `SIGNOFF FAIL` with 29 checks passed, the
+record among them, and drc failed on the same window, since a release allows no pending row. The open
+items below stand with their best figures, and `doc/release-notes.rst` says the same in short.
 
 `make handoff` and `make handoff-excerpts` wrote the views from the final database (run eco-5, database
 sha256 `17b62790...8c24`) at commit `800eee2`, whose code the release commit carries unchanged.
