@@ -226,6 +226,11 @@ def fill_metal(purpose, width_rule, minimum_rule, space_rule, keep_rule, trans_r
                dense=False):
     start = time.time()
     width, minimum, space = rule(width_rule), rule(minimum_rule), rule(space_rule)
+    if dense:
+        # The kit's layout rules allow metal fill 1.0 um wide and 0.42 um apart (M2Fil.a1 and M2Fil.b of its
+        # maximal deck, and its own filler draws 1.0 um squares at that space). The technology file's 2.0
+        # and 0.6 um are preferred sizes, which leave the gaps between the logic's wires mostly empty.
+        minimum, space = round(1.0 / dbu), round(0.42 / dbu)
     if aim is None:
         aim = sum(rules[name] for name in density_rules) / len(density_rules)
     pitch = max(on_grid(width / math.sqrt(aim)), on_grid(width + space))
@@ -281,7 +286,9 @@ def fill_metal(purpose, width_rule, minimum_rule, space_rule, keep_rule, trans_r
 # Metal2 and Metal3 carry most of the short wiring in the logic. In the densest 800 um window of eco-5
 # their wires left room for fill only between them, and the window came to 23.1% and 24.7% against the
 # 25% minimum. Both take gap fill right beside their large squares and then polygon pieces of what is
-# left, and both stay well under the 60% global maximum (36.7% and 47.7% before).
+# left, down to the kit's smallest fill, and both stay well under the 60% global maximum (36.7% and
+# 47.7% before). Pieces of 2.0 um still left Metal2 at 23.4% there, and pieces of 1.0 um brought the
+# sparsest window to 28.6%.
 denser = {2: (0.58, True), 3: (0.55, True)}
 for number in range(1, 6):
     density_rules = ("M1_j", "M1_k") if number == 1 else ("Mn_j", "Mn_k")
