@@ -5,6 +5,10 @@ if {[info exists ::env(ECO_START)]} {
   set start $::env(ECO_START)
 }
 load_stage $start
+# A later repair keeps the guides of each one before for the routing rounds (flow/eco_route.tcl).
+if {$start ne "antenna"} {
+  file copy -force $flow_build/eco/eco.guide $flow_build/eco/guides_$start.guide
+}
 # Name, master, place and orientation of every cell on a net, to find the nets that the repair touched.
 proc net_signature {net} {
   set cells {}
@@ -319,6 +323,78 @@ foreach net [$block getNets] {
 }
 puts "Clock nets given a buffer for slew: $sharpened"
 
+# TIE CELL SHARING
+# The floorplan gives every tied pin a tie cell of its own, 6,216 cells and 45,113 um2 on eco-5, which left
+# the routed design 0.01 point over the utilization band once the antenna diodes came in. A later repair
+# lets each tie cell drive the pins of up to three more tie cells of its kind within 20 um, and those
+# cells go. The nets are short and change only their tie cell, so the routing rounds meet them as small
+# local nets.
+if {$start ne "antenna"} {
+  set tie_radius 20000
+  set tie_loads 4
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+      lassign [$inst getLocation] x y
+      lappend ties [list $x $y $inst]
+    }
+  }
+  set ties [lsort -integer -index 0 [lsort -integer -index 1 $ties]]
+  set bins {}
+  foreach tie $ties {
+    lassign $tie x y inst
+    dict lappend bins [list [[$inst getMaster] getName] [expr {$x / $tie_radius}] [expr {$y / $tie_radius}]] $tie
+  }
+  set merged {}
+  set removed 0
+  foreach tie $ties {
+    lassign $tie x y keeper
+    if {[dict exists $merged $keeper]} {
+      continue
+    }
+    dict set merged $keeper 1
+    set master [[$keeper getMaster] getName]
+    set candidates {}
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [list $master [expr {$x / $tie_radius + $dx}] [expr {$y / $tie_radius + $dy}]]
+        if {![dict exists $bins $key]} {
+          continue
+        }
+        foreach other [dict get $bins $key] {
+          lassign $other ox oy inst
+          set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+          if {![dict exists $merged $inst] && $distance <= $tie_radius} {
+            lappend candidates [list $distance $inst]
+          }
+        }
+      }
+    }
+    set keeper_net [[lindex [lmap iterm [$keeper getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    set loads [expr {[llength [$keeper_net getITerms]] - 1}]
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      set inst [lindex $candidate 1]
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set net [$output getNet]
+      set pins [lmap iterm [$net getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]
+      if {$loads + [llength $pins] > $tie_loads} {
+        break
+      }
+      dict set merged $inst 1
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $keeper_net
+      }
+      incr loads [llength $pins]
+      $output disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "Tie cells removed by sharing: $removed of [llength $ties]"
+}
+
 # REPAIR
 # Both corners are loaded on the extracted parasitics. Nets that the repair changes are estimated from
 # placement until they are routed again.
@@ -444,13 +520,46 @@ close $boxes
 
 global_route -end_incremental -congestion_report_file $flow_build/reports/congestion_eco.rpt
 
-# The incremental global route leaves a few changed nets without routes (a net whose cells swapped pins
-# among them). Each such net gets guides over its pins' box, widened to whole gcells, on Metal1 to Metal4.
+# The incremental global route keeps the old route of a changed net whose pins all stay in their gcells,
+# and a net whose wire was destroyed then has no guides at all. Such a net is rebuilt as a new net with the
+# same name and pins in a second incremental route, which routes it as new. In eco-7's first trial the
+# old fallback, guides over the pins' box, sent a resized clock net straight across way1 on Metal4 into
+# the SRAM's supply straps (59 shorts that no iteration removed).
+set block [ord::get_db_block]
+set unrouted {}
+foreach name [split [string trim [read [set file [open $flow_build/eco/changed.nets]]]] \n] {
+  if {[llength [[$block findNet $name] getGuides]] == 0} {
+    lappend unrouted $name
+  }
+}
+close $file
+puts "Changed nets without global routes: [llength $unrouted]"
+if {[llength $unrouted] > 0} {
+  global_route -start_incremental
+  foreach name $unrouted {
+    set net [$block findNet $name]
+    set fresh [odb::dbNet_create $block ${name}_fresh]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+  }
+  global_route -end_incremental
+}
+
+# A net still without guides gets them over its pins' box, widened to whole gcells, on Metal1 to Metal4.
 set gcell 7200
 set tech [ord::get_db_tech]
 set unguided 0
-foreach name [split [string trim [read [set file [open $flow_build/eco/changed.nets]]]] \n] {
-  set net [[ord::get_db_block] findNet $name]
+foreach name $unrouted {
+  set net [$block findNet $name]
   if {[llength [$net getGuides]] > 0} {
     continue
   }
@@ -463,8 +572,7 @@ foreach name [split [string trim [read [set file [open $flow_build/eco/changed.n
   }
   incr unguided
 }
-close $file
-puts "Changed nets without global routes, given box guides: $unguided"
+puts "Changed nets still without global routes, given box guides: $unguided"
 
 write_guides $flow_build/eco/eco.guide
 write_db $flow_build/eco/placed.odb

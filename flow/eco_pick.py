@@ -79,11 +79,28 @@ def main():
     parser.add_argument("--cells", help="outlines of changed cells, in database units")
     parser.add_argument("--violations", help="router violation report of the previous round")
     parser.add_argument("--margin", type=float, default=1.0, help="um around each violation")
+    parser.add_argument("--fallback-guides", action="append", default=[],
+                        help="older guides, in order, for nets of --known that the guides leave out")
+    parser.add_argument("--known", help="file of the nets in the database")
     parser.add_argument("--out-guides", required=True)
     parser.add_argument("--out-nets", required=True)
     arguments = parser.parse_args()
 
     guides = read_guides(arguments.guides)
+    # A later repair starts on a database that holds guides only for the nets of its last routing round.
+    # The kept nets take their guides from the repair before and from the global route, so that the nets
+    # over changed cells and beside violations can be found and routed again.
+    if arguments.fallback_guides:
+        if not arguments.known:
+            sys.exit("ERROR --fallback-guides needs --known")
+        known = read_names(arguments.known)
+        for path in arguments.fallback_guides:
+            added = 0
+            for name, boxes in read_guides(path).items():
+                if name in known and name not in guides:
+                    guides[name] = boxes
+                    added += 1
+            print(f"guides of {added} more nets from {path}")
     bins = index_guides(guides)
     picked = set()
     for path in arguments.nets:

@@ -27,23 +27,46 @@ proc open_nets {} {
 }
 
 set compare [expr {$round > 1}]
+
+# In a later repair, guides of the repairs before, the latest first, and of the global route for the nets
+# that kept their wires.
+proc fallback_arguments {} {
+  global eco flow_build
+  set earlier [lsort -decreasing [glob -nocomplain $eco/guides_repaired_*.guide]]
+  if {[llength $earlier] == 0} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set list [open $eco/known.nets w]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      puts $list [$net getName]
+    }
+  }
+  close $list
+  set arguments [list --known $eco/known.nets]
+  foreach path [concat $earlier [list $flow_build/global_route.guide]] {
+    lappend arguments --fallback-guides $path
+  }
+  return $arguments
+}
 if {[file exists $eco/open.nets]} {
   set compare 0
   read_db $eco/route_opens.odb
   remove_fillers
   exec $::env(PYTHON_EXE) flow/eco_pick.py --guides $eco/eco.guide --nets $eco/open.nets --nets $eco/macro.nets \
-    --out-guides $eco/round_$round.guide --out-nets $eco/round_$round.nets >@ stdout
+    {*}[fallback_arguments] --out-guides $eco/round_$round.guide --out-nets $eco/round_$round.nets >@ stdout
   file rename -force $eco/open.nets $eco/open_$round.nets
 } elseif {$round == 1} {
   read_db $eco/placed.odb
   exec $::env(PYTHON_EXE) flow/eco_pick.py --guides $eco/eco.guide --nets $eco/changed.nets \
-    --nets $eco/macro.nets --cells $eco/changed.cells \
+    --nets $eco/macro.nets --cells $eco/changed.cells {*}[fallback_arguments] \
     --out-guides $eco/round_1.guide --out-nets $eco/round_1.nets >@ stdout
 } else {
   set previous [expr {$round - 1}]
   read_db $eco/route_$previous.odb
   exec $::env(PYTHON_EXE) flow/eco_pick.py --guides $eco/eco.guide --nets $eco/macro.nets \
-    --violations $flow_build/reports/eco_drc_$previous.rpt \
+    --violations $flow_build/reports/eco_drc_$previous.rpt {*}[fallback_arguments] \
     --out-guides $eco/round_$round.guide --out-nets $eco/round_$round.nets >@ stdout
 }
 

@@ -89,12 +89,13 @@ $(FLOW_BUILD)/antenna.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_
 # POST-ROUTE REPAIR
 # Repairs on the extracted routes, each a later one on the one before's extracted result, and each followed
 # by rounds of incremental routing until the router ends clean. A round that does not lower the violation
-# count stops the run. With the fitted estimates one repair serves; ECO_PASSES="1 2" adds a second.
-ECO_PASSES ?= 1
+# count stops the run. The second repair shares tie cells and sets the macro clock pins that the first
+# left outside their windows, by pin buffer size only, on the first one's routed wires.
+ECO_PASSES ?= 1 2
 ECO_ROUNDS := 1 2 3 4 5
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/antenna.odb flow/eco.tcl flow/eco_route.tcl flow/eco_pick.py flow/extract.tcl flow/eco_report.tcl flow/picture.py $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
-	rm -f $@ $(FLOW_BUILD)/repaired_*.odb
+	rm -f $@ $(FLOW_BUILD)/repaired_*.odb $(FLOW_BUILD)/eco/guides_*.guide
 	EXTRACT_STAGE=antenna $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/extract.log flow/extract.tcl
 	start=antenna; \
 	for pass in $(ECO_PASSES); do \
