@@ -227,9 +227,9 @@ def fill_metal(purpose, width_rule, minimum_rule, space_rule, keep_rule, trans_r
     start = time.time()
     width, minimum, space = rule(width_rule), rule(minimum_rule), rule(space_rule)
     if dense:
-        # The kit's layout rules allow metal fill 1.0 um wide and 0.42 um apart (M2Fil.a1 and M2Fil.b of its
-        # maximal deck, and its own filler draws 1.0 um squares at that space). The technology file's 2.0
-        # and 0.6 um are preferred sizes, which leave the gaps between the logic's wires mostly empty.
+        # The kit's maximal deck holds metal fill to 1.0 um of width and 0.42 um of space (M2Fil.a1 and
+        # M2Fil.b), and its own filler draws 1.0 um squares at that space. The technology file's 2.0 and
+        # 0.6 um leave the gaps between the logic's wires mostly empty.
         minimum, space = round(1.0 / dbu), round(0.42 / dbu)
     if aim is None:
         aim = sum(rules[name] for name in density_rules) / len(density_rules)

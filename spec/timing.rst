@@ -183,7 +183,7 @@ Offset sweep
 ============
 
 The sweep asks how far each group's clock can move before a path at its macros fails, at each corner, and
-so where its plan can stand. The figures below come from the final database (run eco-5,
+so where its plan can stand. The figures below come from the final database (run eco-8,
 ``build/flow/final.odb``) with its extraction as sign-off extracts it (``build/flow/eco/final.spef``). The
 full tables are generated into ``spec/offset_sweep.rst`` by ``make offset-sweep``, and the planned against
 achieved table into ``spec/offset_table.rst`` and ``doc/offset_table.md`` by ``make offset-table``. Both
@@ -223,290 +223,49 @@ on its early side within the sweep (-0.45 ns).
 =========== ======== ================================= ===========================================
 Group       Corner   Worst at the plan                 Late edge of the window
 =========== ======== ================================= ===========================================
-dict_read   slow     +0.471 control hold (way 1)       past +0.15
-dict_read   fast     +0.264 control hold (way 1)       +0.101 (control hold)
-dict_write  slow     +0.420 data hold (way 1)          past +0.15
-dict_write  fast     +0.182 data hold (way 1)          +0.073 (data hold)
-store       slow     +0.002 data hold (bank 3)         -0.148 (data hold)
-store       fast     +0.068 data hold (signature RAM)  -0.085 (data hold)
+dict_read   slow     +0.464 control hold (way 3)       past +0.15
+dict_read   fast     +0.266 control hold (way 3)       +0.104 (control hold)
+dict_write  slow     +0.421 data hold (way 1)          past +0.15
+dict_write  fast     +0.180 data hold (way 1)          +0.071 (data hold)
+store       slow     -0.006 data hold (bank 3)         -0.155 (data hold)
+store       fast     +0.097 data hold (signature RAM)  -0.057 (data hold)
 =========== ======== ================================= ===========================================
 
 What limits each group:
 
 - dict_read is limited only at the fast corner, by the hold of the L0 set address at A_ADDR
-  (``l0_set`` to way 1's A_ADDR), which closes at +0.101 ns. Read capture into ``rdata_q`` keeps +1.109 ns
-  at the plan at the slow corner and +0.794 ns at +0.15 ns. The plan's -0.15 ns buys read capture about
+  (``l0_set`` to way 3's A_ADDR), which closes at +0.104 ns. Read capture into ``rdata_q`` keeps +1.111 ns
+  at the plan at the slow corner and +0.796 ns at +0.15 ns. The plan's -0.15 ns buys read capture about
   0.16 ns against a zero offset and costs the address hold as much.
-- dict_write is limited at the fast corner by the hold of ``l2_vector`` at B_DIN, at +0.073 ns. The edge
-  lies about 0.2 ns later than on the second pass (-0.124 ns), and the slow corner is no longer limited
-  within the sweep.
-- store is the tightest group. The hold of the packed words at the banks' A_DIN and of the MISR outputs
-  at the signature RAM's A_DIN closes it at -0.148 ns slow and -0.085 ns fast, so the plan of -0.15 ns
-  stands right at the slow edge (+0.002 ns on bank 3). The data inputs keep over 4 ns of setup slack at
-  the slow corner, so more delay cells move this edge later.
+- dict_write is limited at the fast corner by the hold of ``l2_vector`` at B_DIN, at +0.071 ns. The edge
+  lies about 0.2 ns later than on the second pass (-0.124 ns), and the slow corner is not limited within
+  the sweep.
+- store is the tightest group. The hold of the packed words at bank 3's A_DIN closes it at -0.155 ns slow,
+  and that of the MISR outputs at the signature RAM's A_DIN at -0.057 ns fast. The plan of -0.15 ns
+  therefore lies 5 ps past the slow edge (-0.006 ns on bank 3 at the plan), while the routed pins, at
+  -0.226 to -0.151 ns, keep 55 ps. The data inputs keep over 4 ns of setup slack at the slow corner, so
+  more delay cells move this edge later.
 
-As routed, every pin meets its own window at both corners, the closest being the signature RAM at fast
-(+0.004 ns) and bank 3 at fast (+0.033 ns). The four pins that miss the 150 ps offset target
-(``spec/offset_table.rst``) lie inside their timing windows: way 1 and way 3 A_CLK have 85 ps to their
-fast edge, way 2 B_CLK 36 ps, and bank 1 is open within the sweep at both corners.
+As routed, every pin meets its own window at both corners, the closest being the signature RAM and bank 3
+at fast (+0.032 and +0.033 ns). The two pins that miss the 150 ps offset target (``spec/offset_table.rst``),
+way 1 and way 3 A_CLK at the fast corner, lie about 0.1 ns inside their timing windows (+0.103 and
++0.098 ns to the fast edge).
 
 Both corners at once
 --------------------
 
-A branch keeps 0.36 to 0.48 of its slow-corner offset at the fast corner in this database (the pins
-placed early). A slow-corner
-offset s is then about r times s at the fast corner, and the 150 ps target must hold at both:
+A branch keeps 0.35 to 0.52 of its slow-corner offset at the fast corner in this database (the pins
+placed early). A slow-corner offset s is then about r times s at the fast corner, and the 150 ps target
+must hold at both:
 
 - dict_read: every s from -0.30 to 0 ns meets the target at both corners, and timing allows all of it.
-  The two late pins need about 40 ps more at slow to bring their fast offsets under 0.
+  The two late pins, at +0.002 and +0.006 ns fast, need about 15 ps more at slow to bring their fast
+  offsets under 0.
 - dict_write: the target needs s from -0.25 to +0.05 ns, and the B_DIN hold allows s up to about
   +0.07 ns at fast, so the whole target range is open to timing.
-- store: the target needs s from -0.30 to 0 ns, and the data-in hold allows s up to -0.148 ns at slow.
-  Pins placed by the plan at -0.15 ns therefore sit on the hold edge. The plan holds only with more hold
+- store: the target needs s from -0.30 to 0 ns, and the data-in hold allows s up to -0.155 ns at slow.
+  Pins placed by the plan at -0.15 ns therefore sit just past the hold edge. The plan holds only with more hold
   delay on the banks' and signature RAM's A_DIN, which their setup slack covers.
-
-"Timing analysis of a SSRAM controller design" (section on setting and adding the
-constraints to the design). The device at the other end of each interface is described by its
-clock-to-output time, which gives our input delays, and by its setup and hold times, which give our output
-delays. Board traces add to both. For an input launched by the outside device:
-
-- input delay max = tco max of the device + trace max - clock trace min
-- input delay min = tco min of the device + trace min - clock trace max
-
-For an output captured by the outside device:
-
-- output delay max = tsu of the device + trace max - clock trace min
-- output delay min = trace min - clock trace max - th of the device
-
-The requirements state the board's figures as windows at our pins, with the clock at its pin, so the
-device and trace terms are already summed. They hold at every corner of our die, because the board's own
-spread is inside the window. What changes with our corner is the chip's side of each path: pad delay,
-clock insertion and register timing, which the timer computes.
-
-============= ====== ========== ===================================== =========== ===========
-Port          Mode   Clock      Board figure                           Delay min   Delay max
-============= ====== ========== ===================================== =========== ===========
-probe_data,   func   probe_clk  data valid 1.0 to 5.0 ns after the     1.0 (in)    5.0 (in)
-probe_valid,                    forwarded clock edge
-probe_cfg
-rd_rdy        func   rd_clk     host clock-to-output 2.0 to 9.0 ns     2.0 (in)    9.0 (in)
-rd_data,      func   rd_clk     host needs the beat valid from 12 ns   -2.0 (out)  8.0 (out)
-rd_valid                        to 2 ns after the next edge
-probe inputs, shift  all, 40 ns tester drives 1.0 to 10.0 ns after     1.0 (in)    10.0 (in)
-rd_rdy                          the edge
-rd_data,      shift  all, 40 ns tester strobes 30 ns after the edge,   -2.0 (out)  10.0 (out)
-rd_valid                        holds to 2 ns after the next
-============= ====== ========== ===================================== =========== ===========
-
-For the readout outputs the host's window gives the setup side as 20 - 12 = 8 ns of output delay, and the
-hold side as a minimum of -2 ns, so the beat must not change before 2 ns after rd_clk at our pin. In shift
-the tester strobes 30 ns into the 40 ns cycle, which leaves 10 ns.
-
-Every delay counts from the clock edge at the chip's clock pin, as the board sees it, so the tree's
-insertion delay is part of every port path. (The first full pass counted from the registers' mean
-arrival, which the sign-off check of the port budgets rejects at pads: with 1.5 to 1.7 ns of probe_clk
-and rd_clk insertion the inputs' minimum then read 2.5 ns instead of 1.0 ns.) A probe input's hold at the
-first register must therefore cover the probe_clk insertion, which the hold repair provides. Inputs and clock pads are driven by an
-sg13g2_buf_8. Only rd_data and rd_valid carry the 10 pF board load (DR-8).
-
-Readout output hold
--------------------
-
-At the slow corner a readout output reaches its pin about 7.3 ns after rd_clk at the register, of which the
-sg13g2_IOPadOut16mA takes 5.4 ns into 10 pF, against the 12 ns limit. At the fast corner rd_valid takes
-1.65 ns (0.21 ns register, 1.44 ns pad), which is 0.40 ns short of the 2 ns that the host needs, and the
-rd_data bits are 0.33 to 0.38 ns short.
-
-We hold the outputs with the constraint alone. The -2.0 ns minimum output delay is a hold check at the fast
-corner, and the flow's hold repair inserts delay cells between the output register and the pad until it is
-met, with the flow's hold margin on top. This is the planned delay of about 0.5 ns (DR-10) placed by the
-tool where the timer sees it, and it costs the slow corner about 1 ns out of more than 4 ns of slack. Delay
-cells written into the RTL would instead be sized by guess and would need the same check to prove them.
-
-OpenROAD's hold repair places no cell between an output pad and its port, and after the tree it left
-these outputs up to 0.48 ns short. The repair stage therefore puts sg13g2_dlygate4sd3_1 cells in front of
-each pad's input, one at a time, until the fast corner holds with the 0.05 ns margin. One cell adds about
-0.24 ns at the fast corner.
-
-Probe inputs
-------------
-
-Data and clock of the probe bus both pass an sg13g2_IOPadIn, so the pad delay cancels, and the hold side
-of the 1.0 ns minimum is spent only by probe_clk's insertion delay into the input registers. The input
-registers sit next to the probe_clk pad in the north-west corner, and the plan keeps this insertion under
-0.8 ns at the slow corner, to be measured once the tree is built. The long wires from the far end of the north edge use the setup slack that the
-5.0 ns maximum leaves: 2.5 ns at the slow corner after placement.
-
-Asynchronous paths
-==================
-
-Each crossing keeps a bound with ``set_max_delay -ignore_clock_latency`` and no hold check
-(``set_false_path -hold``). There are no clock groups and no false paths on whole clocks. The same bounds
-stand in shift, because the scan flops time their functional inputs in every mode (DR-12).
-
-========================================== =============== ===================================
-Path                                       Bound           Reason
-========================================== =============== ===================================
-probe_clk registers to core_clk registers  8.695 ns        FIFO words and the Gray write
-                                                           pointer, one core period
-core_clk registers to probe_clk registers  8.695 ns        Gray read pointer, smaller period
-core_clk registers to rd_clk synchronizers 8.695 ns        Gray write pointer, smaller period
-core_clk registers to other rd_clk         20.0 ns         readout FIFO words, one rd_clk
-registers                                                  period
-rd_clk registers to core_clk registers     8.695 ns        Gray read pointer, smaller period
-rst_n to every register                    8.695 ns        asynchronous assertion
-========================================== =============== ===================================
-
-The constraints find the registers of each clock with ``all_registers -clock`` and tell a readout
-synchronizer stage from a readout data register by its instance name: every ``trc_sync`` instance name
-ends in ``_sync``. The bound is not a proof of the crossing. Gray coding and the qualification of FIFO
-words by the synchronized pointer are the RTL's, and are tested in the testbench.
-
-Clock tree and macro offsets
-============================
-
-The clock targets, as the requirements set them, are:
-
-- The registers of core_clk without a planned offset lie within 0.6 ns of each other, and those of
-  probe_clk and rd_clk within 0.5 ns, at the slow and at the fast corner. Clock-gate clock pins are nodes of
-  the tree, not sinks.
-- core_clk reaches every sink, the offset macro pins included, within 3.5 ns of the core_clk pad at the
-  slow corner.
-- Hold buffers and delay cells take under 8% of the standard-cell area.
-
-Nearly every core_clk register sits behind a clock gate, and the gates drive groups of 2 to 68 registers.
-The tree builder puts a buffer after each gate and a tree of its own after a large one, so the registers of
-large groups came up to 0.6 ns after those of small groups. The clock tree stage therefore clones each gate
-that drives more than eight registers, one clone for each group of at most eight registers that lie
-together, before the tree is built. The clones share the gate's enable and test enable. Every gated
-register is then one gate and one leaf buffer below the tree. The 748 registers without a gate hang on a
-register tree of their own, which gets delay buffers at its root until its mean reaches the gated mean.
-
-The macro clock pins have their own early branches, tapped from the core_clk tree after it is built. An
-offset is the pins' latency minus the mean latency of the core_clk registers, negative meaning earlier.
-
-The plan's first guesses (-0.35, -0.20 and -0.30 ns) could not be held at both corners. In the first full
-pass the branches kept only 0.2 to 0.45 of their slow-corner offset at the fast corner, because the
-registers' mean includes the clock gates, whose delay falls with the corner faster than that of buffers and
-wire. An offset p is held within 150 ps at both corners only if the slow-corner offset s and r times s, for
-r from 0.2 to 0.45, all lie within 150 ps of p. For p of -0.15 ns or less in size, that is every s from
-p - 0.15 ns to 0, a window of 150 to 250 ps. For a larger p the window narrows, to nothing at p = -0.35 ns.
-We therefore fixed the offsets from the first full pass, as follows:
-
-- dict_read, -0.15 ns. Read capture into ``rdata_q`` had 1.74 ns of setup slack at the slow corner with
-  A_CLK 0.5 ns early, so the read needs little of the offset. A small early clock still gives the read
-  margin and eases the hold of the L0 address at the ports' A side.
-- dict_write, -0.10 ns. The worst setup path of the first pass ran from the L2 decision to B_MEN and B_WEN
-  (-0.95 ns with B_CLK 0.33 ns early), and every picosecond of the offset comes off that path. The data
-  inputs of port B missed hold by up to 0.09 ns, which delay cells on B_DIN repair, since those inputs have
-  several nanoseconds of setup slack.
-- store, -0.15 ns. The drain's read capture gains from an early clock, and so does the hold of the banks'
-  data inputs, which missed by up to 0.06 ns at the fast corner. The packer's write enables pay for it.
-
-=========== ======= ================= ================== ===========================================
-Group       Plan    Slow-corner aim   Fast corner, 0.2   Pins
-                                      to 0.45 of aim
-=========== ======= ================= ================== ===========================================
-dict_read   -0.15   -0.20             -0.04 to -0.09     A_CLK of the four ways
-dict_write  -0.10   -0.14             -0.03 to -0.06     B_CLK of the four ways
-store       -0.15   -0.20             -0.04 to -0.09     A_CLK of the four trace banks and the signature RAM
-=========== ======= ================= ================== ===========================================
-
-Offset sweep
-============
-
-The sweep asks how far each group's clock can move before a path at its macros fails, at each corner, and
-so where its plan can stand. The figures below come from the final database (run eco-5,
-``build/flow/final.odb``) with its extraction as sign-off extracts it (``build/flow/eco/final.spef``). The
-full tables are generated into ``spec/offset_sweep.rst`` by ``make offset-sweep``, and the planned against
-achieved table into ``spec/offset_table.rst`` and ``doc/offset_table.md`` by ``make offset-table``. Both
-targets take ``OFFSET_DATABASE`` and ``OFFSET_SPEF`` and default to ``build/flow/final.odb`` and
-``build/flow/eco/final.spef``.
-
-Method
-------
-
-- Each session loads one corner, as sign-off times one corner at a time, and times mode func with the
-  constraints as sign-off reads them (scan_en held at 0). The design is loaded once and every step is an
-  incremental update, so a corner takes one to two minutes.
-- A step places every pin of one group at the step's offset, from -0.45 to +0.15 ns in steps of 50 ps, and
-  leaves the other groups as routed. The wire from the branch's last buffer into each pin gets its computed
-  delay plus the difference between the step and the pin's routed offset. The derates act on that delay as
-  on any other, so the pin's midway arrival moves by exactly that difference (checked to 1 ps at every
-  step), and the tree above keeps its propagated arrival and its common-path credit.
-- We did not use ``set_clock_latency`` on the pins. OpenSTA makes the clock ideal at such a pin, which
-  drops the 5% derate and the common-path credit there. On way 0's A_CLK, set to its own routed arrival, it
-  moved the read setup slack from +0.828 to +0.852 ns with no change of arrival.
-- Six checks are timed for each pin: read setup and hold from the macro outputs to the registers, control
-  setup and hold into the address and enables, and data setup and hold into the data and bit-mask pins.
-  A slack moves by 1.05 ns per ns of offset where the macro's late arrival counts (read setup, input hold)
-  and by 0.95 ns where its early arrival counts. The routed slack of every pin lies on its swept line
-  within 1 ps, and the generator stops if one is more than 10 ps off.
-- The window of a group is the range of offsets in which all its checks have zero or more slack. Hold
-  repair sized the delay cells on the macro inputs for the routed offsets, so a hold edge is where the
-  present cells run out, not a limit of the design. An edge past the end of the sweep is extrapolated
-  below from the last step's slack and its slope, and is marked as such.
-
-Results
--------
-
-Slack in ns at the plan, and the edges of each window with the check that closes them:
-
-=========== ======== ================================= ===========================================
-Group       Corner   Worst at the plan                 Window
-=========== ======== ================================= ===========================================
-dict_read   slow     +0.564 read setup (way 0)         wider than the sweep
-dict_read   fast     +0.372 control hold (way 1)       wider than the sweep
-dict_write  slow     -0.161 data hold (way 0 B_DIN)    up to -0.253 (data hold)
-dict_write  fast     -0.026 data hold (way 0 B_DIN)    up to -0.124 (data hold)
-store       slow     -0.020 data hold (signature RAM)  up to -0.169 (data hold)
-store       fast     +0.086 data hold (signature RAM)  up to -0.068 (data hold)
-=========== ======== ================================= ===========================================
-
-What limits each group:
-
-- dict_read is not limited within the sweep. Read capture into ``rdata_q`` is its late edge at the slow
-  corner: +0.564 ns at the plan, falling to +0.249 ns at +0.15 ns, so it closes near +0.39 ns
-  (extrapolated). At the fast corner the hold of the L0 address at A_ADDR closes near +0.20 ns
-  (extrapolated). The early side is open by more than a nanosecond. The plan's -0.15 ns buys read capture
-  about 0.16 ns against a zero offset, and nothing else in the group needs it.
-- dict_write is closed on the late side by the hold of ``l2_vector`` at B_DIN, at -0.253 ns slow and
-  -0.124 ns fast, and the slow corner is the worse one here because the macro's data-in hold is 1.03 ns
-  there against 0.40 ns fast. B_DIN has 3.96 to 4.53 ns of setup slack at the slow corner over the
-  sweep, so more delay cells move this edge later. The early edge is the write enable from the L2
-  decision (``rdata_q`` to B_MEN), +0.420 ns at -0.45 ns, which closes near -0.89 ns (extrapolated). That
-  path cannot be repaired by delay, and it sets how early the group may go.
-- store is closed on the late side by the hold of the MISR outputs at the signature RAM's A_DIN, at
-  -0.169 ns slow and -0.068 ns fast, with 2.4 to 2.9 ns of data setup slack to pay for delay cells. The
-  next late edge is the hold of the banks' address registers at A_ADDR, near +0.04 ns slow and +0.02 ns
-  fast, which is harder to repair. The early edge is the drain's ``u_readout.phase`` to bank 3's A_MEN,
-  +0.072 ns at -0.45 ns, closing near -0.53 ns (extrapolated). The drain's read capture keeps at least
-  +0.68 ns over the whole sweep.
-
-As routed, every pin meets its own window at the slow corner. At the fast corner way 2's B_DIN misses
-hold by 3 ps and bank 0's A_DIN by 7 ps, and bank 0's address hold stands at +0.001 ns, because bank 0
-sits at +0.044 ns instead of the planned -0.15 ns. The offset misses in ``spec/offset_table.rst`` are
-therefore the spread of the branches (0.28 to 0.42 ns across a group at the slow corner), not paths that
-need the pins where they landed.
-
-Both corners at once
---------------------
-
-A branch keeps 0.17 to 0.38 of its slow-corner offset at the fast corner in this database (bank 0 aside,
-whose offset is late at both). A slow-corner offset s is then about r times s at the fast corner, and the
-window must hold at both:
-
-- dict_read: every s from -0.30 to 0 ns meets the 150 ps target at both corners, and timing allows all of
-  it. The group only needs its four pins brought together.
-- dict_write: the target needs s from -0.25 to +0.05 ns. With the present delay cells B_DIN holds only for
-  s up to -0.253 ns slow, and for r s up to -0.124 ns fast, which at r = 0.37 (way 0) means s up to
-  -0.34 ns. The plan therefore needs more hold delay on B_DIN, up to about 0.16 ns on way 0 at the slow
-  corner, which its setup slack covers. The write enable path allows the group to go as early as about
-  -0.89 ns, so the plan could also move earlier, but a planned offset beyond about -0.35 ns cannot be held
-  within 150 ps at both corners (Clock tree and macro offsets).
-- store: the target needs s from -0.30 to 0 ns, the signature RAM's present cells need s up to -0.169 ns
-  slow and, at r = 0.34, up to -0.20 ns fast. The tree stage's aim of -0.20 ns at the slow corner lies at
-  that edge, so the five pins must land within -0.30 to -0.20 ns, or the MISR data inputs get more delay.
 
 "Timing analysis of a SSRAM controller design" (section on place and route and timing verification, under
 results and discussion) meets the same trade-off with one clock: moving the memory clock to help the read

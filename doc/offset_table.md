@@ -4,19 +4,19 @@ Planned against achieved offsets (ns), from `build/flow/final.odb` with `build/f
 
 | Group | Pin | Plan | Slow | Fast | 150 ps window | Verdict |
 |---|---|---|---|---|---|---|
-| dict_read | all | -0.15 | -0.129 to -0.035 | -0.046 to +0.019 | -0.30 to +0.00 | missed at fast |
-| dict_write | all | -0.10 | -0.129 to +0.099 | -0.046 to +0.073 | -0.25 to +0.05 | missed at both |
-| store | all | -0.15 | -0.225 to +0.044 | -0.107 to +0.014 | -0.30 to +0.00 | missed at both |
-| dict_read | way0 A_CLK | -0.15 | -0.129 | -0.046 | -0.30 to +0.00 | met |
-| dict_read | way1 A_CLK | -0.15 | -0.038 | +0.016 | -0.30 to +0.00 | missed at fast |
-| dict_read | way2 A_CLK | -0.15 | -0.126 | -0.044 | -0.30 to +0.00 | met |
-| dict_read | way3 A_CLK | -0.15 | -0.035 | +0.019 | -0.30 to +0.00 | missed at fast |
-| dict_write | way0 B_CLK | -0.10 | -0.129 | -0.046 | -0.25 to +0.05 | met |
-| dict_write | way1 B_CLK | -0.10 | -0.035 | +0.018 | -0.25 to +0.05 | met |
-| dict_write | way2 B_CLK | -0.10 | +0.099 | +0.073 | -0.25 to +0.05 | missed at both |
-| dict_write | way3 B_CLK | -0.10 | -0.031 | +0.021 | -0.25 to +0.05 | met |
-| store | bank0 A_CLK | -0.15 | -0.225 | -0.107 | -0.30 to +0.00 | met |
-| store | bank1 A_CLK | -0.15 | +0.044 | +0.014 | -0.30 to +0.00 | missed at both |
-| store | bank2 A_CLK | -0.15 | -0.183 | -0.073 | -0.30 to +0.00 | met |
-| store | bank3 A_CLK | -0.15 | -0.210 | -0.087 | -0.30 to +0.00 | met |
-| store | signature A_CLK | -0.15 | -0.213 | -0.089 | -0.30 to +0.00 | met |
+| dict_read | all | -0.15 | -0.128 to -0.041 | -0.045 to +0.006 | -0.30 to +0.00 | missed at fast |
+| dict_write | all | -0.10 | -0.128 to -0.047 | -0.045 to +0.008 | -0.25 to +0.05 | met |
+| store | all | -0.15 | -0.226 to -0.151 | -0.108 to -0.074 | -0.30 to +0.00 | met |
+| dict_read | way0 A_CLK | -0.15 | -0.128 | -0.045 | -0.30 to +0.00 | met |
+| dict_read | way1 A_CLK | -0.15 | -0.054 | +0.002 | -0.30 to +0.00 | missed at fast |
+| dict_read | way2 A_CLK | -0.15 | -0.125 | -0.044 | -0.30 to +0.00 | met |
+| dict_read | way3 A_CLK | -0.15 | -0.041 | +0.006 | -0.30 to +0.00 | missed at fast |
+| dict_write | way0 B_CLK | -0.10 | -0.128 | -0.045 | -0.25 to +0.05 | met |
+| dict_write | way1 B_CLK | -0.10 | -0.056 | +0.002 | -0.25 to +0.05 | met |
+| dict_write | way2 B_CLK | -0.10 | -0.047 | +0.008 | -0.25 to +0.05 | met |
+| dict_write | way3 B_CLK | -0.10 | -0.056 | +0.002 | -0.25 to +0.05 | met |
+| store | bank0 A_CLK | -0.15 | -0.226 | -0.108 | -0.30 to +0.00 | met |
+| store | bank1 A_CLK | -0.15 | -0.151 | -0.079 | -0.30 to +0.00 | met |
+| store | bank2 A_CLK | -0.15 | -0.187 | -0.074 | -0.30 to +0.00 | met |
+| store | bank3 A_CLK | -0.15 | -0.211 | -0.087 | -0.30 to +0.00 | met |
+| store | signature A_CLK | -0.15 | -0.215 | -0.089 | -0.30 to +0.00 | met |
