@@ -9,20 +9,17 @@ source flow/macros.tcl
 set roles [macro_roles $block]
 
 # FAULTS
-# Port B of way 0 on the tap of the dict_read branch, the buffers of one probe_clk branch shrunk to the
-# weakest size, delay cells enough to take the hold share over 8%, and two probe pads swapped on the
-# west edge. The target check must report all four.
+# Way 0's B_CLK pin buffer made a delay cell, the buffers of one probe_clk branch shrunk to the weakest
+# size, delay cells enough to take the hold share over 8%, and two probe pads swapped on the west edge. The
+# target check must report all four.
 
-# MACRO TAP
-proc pin_buffer_input {macro pin} {
-  set driver [[[$macro findITerm $pin] getNet] getFirstOutput]
-  return [[$driver getInst] findITerm A]
-}
+# MACRO PIN DELAY
+# Moving port B onto port A's tap planted nothing once the repairs had brought both ports of way 0 to the
+# same arrival (eco-8), so the pin buffer itself becomes a delay cell, some 0.4 ns later at slow.
 set way [dict get $roles way0]
-set read_tap [[pin_buffer_input $way A_CLK] getNet]
-set write_input [pin_buffer_input $way B_CLK]
-$write_input disconnect
-$write_input connect $read_tap
+set pin_buffer [[[[$way findITerm B_CLK] getNet] getFirstOutput] getInst]
+$pin_buffer swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+puts "[$pin_buffer getName] is now sg13g2_dlygate4sd3_1"
 
 # CLOCK BRANCH
 # The branch starts at the first probe_clk buffer that another tree buffer drives and that drives only
