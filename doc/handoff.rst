@@ -7,8 +7,8 @@ Suni-TRC is a trace capture die in IHP SG13G2 with its own pad ring, implemented
 views below. The ports, registers and functional behaviour are in :doc:`interface`, and the derivation of
 the budgets and the floorplan is in the specification's Timing and floorplan section.
 
-Every figure here names the run or database that gave it. The final database is run eco-5, and its
-whole sign-off run is the one that the figures quote.
+Every figure here names the run or database that gave it. The final database is run eco-8, and its
+whole sign-off run (``make signoff``, ``SIGNOFF PASS``) is the one that the figures quote.
 
 .. contents::
    :local:
@@ -128,16 +128,16 @@ three clocks at 25 MHz from one tester clock, in phase. Both modes keep the same
 crossings, because the scan flops time their functional inputs in every mode. There are no generated or
 divided clocks.
 
-On the final database (run eco-5, ``make check-targets``) the core_clk registers see 2.891 ns of
-insertion from the pad at the slow corner and 1.281 ns at the fast one. The registers of each clock
+On the final database (run eco-8, ``make check-targets``) the core_clk registers see 2.930 ns of
+insertion from the pad at the slow corner and 1.285 ns at the fast one. The registers of each clock
 spread as follows:
 
 ========== ========= ========= =======
 Clock      Slow      Fast      Limit
 ========== ========= ========= =======
-core_clk   0.528 ns  0.270 ns  0.6 ns
-probe_clk  0.255 ns  0.109 ns  0.5 ns
-rd_clk     0.335 ns  0.180 ns  0.5 ns
+core_clk   0.566 ns  0.275 ns  0.6 ns
+probe_clk  0.248 ns  0.104 ns  0.5 ns
+rd_clk     0.336 ns  0.180 ns  0.5 ns
 ========== ========= ========= =======
 
 The worst clock pin slew is 127 ps at the typical corner, sign-off's figure for the whole run.
@@ -179,7 +179,7 @@ The lengths were first read from the second pass's routed database (run route-3)
 ``flow/check_scan.tcl``, which follows each chain back from its output mux to its ``probe_data`` pad.
 The 12 chains hold all 11,506 scan flops, and a full load takes 1,135 cycles, 45.4 us at 40 ns.
 
-The scan chain check on the final database (``make final-scan-check``, run eco-5) found the same
+The scan chain check on the final database (``make final-scan-check``, run eco-8) found the same
 lengths. ``make scan-shift`` shifted a pattern through all twelve chains of the final netlist in Icarus
 with the kit's cell models, and every chain returned it with no unknown bit.
 
@@ -220,9 +220,11 @@ At the fast corner a readout output can reach its pin less than 2 ns after rd_cl
 puts delay cells in front of an output pad wherever the fast corner needs them to hold the 2 ns minimum.
 The probe inputs' hold is met by delay cells at the input registers, against probe_clk's insertion.
 
-The slack against these windows on the final database, in mode ``func``, is below. It comes from our
-extraction of eco-5 in the flow's own session (``flow/load.tcl``, both corners loaded), which follows
-sign-off's extraction and corner scaling.
+The slack against these windows, in mode ``func``, is below. It comes from our extraction of eco-5 in
+the flow's own session (``flow/load.tcl``, both corners loaded), which follows sign-off's extraction and
+corner scaling. It was not measured again on eco-8, whose two later repairs changed tie cells, macro
+clock pins and some guard and hold buffers; sign-off's slack check on eco-8 passed these ports with the
+rest.
 
 ========================== ==================== ====================
 Ports                      Setup, slow / fast   Hold, slow / fast
@@ -252,16 +254,16 @@ TopMetal2 pin shapes. It leaves out the pads' own current, and IOVDD and IOVSS a
 they feed no logic cell or macro. The limit is 3% on each rail. Since the chip is one level, the whole
 limit belongs to it and the package's drop is on top.
 
-The whole sign-off run on the final database (run eco-5) gave these figures:
+The whole sign-off run on the final database (run eco-8) gave these figures:
 
 ===================== ========== ====================================================
 Figure                Value      Split
 ===================== ========== ====================================================
-Total power           61.95 mW   internal 30.63, switching 31.29, leakage 0.03 mW
-By group of cells                clock 24.26, pads 19.61, sequential 8.13,
+Total power           61.87 mW   internal 30.58, switching 31.27, leakage 0.03 mW
+By group of cells                clock 24.19, pads 19.61, sequential 8.12,
                                  combinational 8.00, macros 1.96 mW
-Static drop on VDD    4.84 mV    0.40% of 1.2 V, at ``clkload321`` (2000.4, 1658.9 um)
-Static drop on VSS    4.21 mV    0.35%, at ``clkbuf_2_3_0_core_clk_core_regs``
+Static drop on VDD    4.84 mV    0.40% of 1.2 V
+Static drop on VSS    4.21 mV    0.35%
 ===================== ========== ====================================================
 
 Planned against achieved offsets
@@ -281,17 +283,16 @@ store       A_CLK of the four trace banks and the signature   -0.15 ns
             RAM
 =========== ================================================= ========
 
-On the final database (run eco-5, ``make offset-table``) the groups landed as below, in ns. Nine of the
-thirteen pins lie within their window. way1 and way3 A_CLK miss at the fast corner by 16 and 19 ps, way2
-B_CLK by 49 ps at slow and 23 ps at fast, and bank1 A_CLK by 44 and 14 ps. The offset sweep in the
-specification's Timing section shows that all four still lie inside their timing windows.
+On the final database (run eco-8, ``make offset-table``) the groups landed as below, in ns. Eleven of the
+thirteen pins lie within their window. way1 and way3 A_CLK miss at the fast corner by 2 and 6 ps. The
+offset sweep in the specification's Timing section puts both about 0.1 ns inside their timing windows.
 
 =========== ======== ==================== ====================
 Group       Plan     Slow                 Fast
 =========== ======== ==================== ====================
-dict_read   -0.15    -0.129 to -0.035     -0.046 to +0.019
-dict_write  -0.10    -0.129 to +0.099     -0.046 to +0.073
-store       -0.15    -0.225 to +0.044     -0.107 to +0.014
+dict_read   -0.15    -0.128 to -0.041     -0.045 to +0.006
+dict_write  -0.10    -0.128 to -0.047     -0.045 to +0.008
+store       -0.15    -0.226 to -0.151     -0.108 to -0.074
 =========== ======== ==================== ====================
 
 Open and waived items
@@ -301,19 +302,18 @@ Every check that sign-off runs and that does not pass stands in ``signoff/pendin
 reason, and every target of our own in the same file under its own key. The hand-off carries the
 pending list of the final run as it stands.
 
-The whole sign-off run on the final database (``signoff run --record``, run eco-5, folder
-``build/signoff/trc_chip``) ended ``SIGNOFF OPEN``: 28 checks passed and drc is open on its pending row.
-The pending list holds three rows:
+The whole sign-off run on the final database (``make signoff``, run eco-8, folder
+``build/signoff/trc_chip``) ended ``SIGNOFF PASS``: 30 checks passed, and frozen, rebuilt, levels and
+faults had nothing to judge. The pending list holds one row, a target of our own that sign-off does not
+measure:
 
 ===================================== ===============================================================
 Row                                   Figure
 ===================================== ===============================================================
-``trc_chip:drc:rule/M2Fil.h``         one 800 um window at 23.4% of Metal2 and fill, against 25%
-``check_targets``                     four macro clock pins outside their 150 ps offset window
-``final_floorplan_check``             utilization 53.01% with the antenna diodes, against 53%
+``check_targets``                     way1 and way3 A_CLK at +0.002 and +0.006 ns at the fast corner,
+                                      against a window that ends at 0.00
 ===================================== ===============================================================
-
-The last two are targets of our own, which sign-off does not measure. ``doc/signoff`` holds the short
+ ``doc/signoff`` holds the short
 excerpts of the run's reports that ``reports/`` carries in full.
 
 Sign-off accepts some conditions by a written reason in ``signoff/trc_chip.toml``, and these are not
@@ -345,12 +345,13 @@ Known weaknesses
 - The timing models are written in mode ``func`` only. A user of ``shift`` times with the netlist, the
   SPEF and ``trc_chip_shift.sdc``.
 - The macro clock branches spread across their pins once routed, far more than the tree stage estimated.
-  The post-route repair's clock step sets them again on the routed wires, but it judges a moved branch
-  before its wire exists, and four pins of the final database miss their offset window.
-- The post-route repair routes in rounds that end clean, but each round routes all 3,009 nets on macro
-  pins again (DRT-1010), and a second repair's first round did not converge (run eco-6).
-- Utilization is 52.98% without the antenna diodes and 53.01% with them, at the top of its band.
-- One Metal2 density window misses its 25% minimum (23.4%), listed in ``signoff/pending``.
+  The post-route repairs set them again on the routed wires, and two pins of the final database miss
+  their offset window at the fast corner by 2 and 6 ps.
+- The post-route repair routes in rounds that end clean, but each round routes every net on a macro pin
+  again (DRT-1010). The final database took three repairs, the last one to mend 1 ps of hold that the
+  second one's bypassed clock branch cost.
+- core_clk skew at the slow corner is 0.566 ns against 0.6.
+- ``make signoff`` was not run on a clean checkout; the final database was built stage by stage here.
 - The cell count is 54% above the first estimate (specification, Size).
 - In one of four trial runs on the second pass's database, the fast session stopped after
   ``write_timing_model`` had written a complete file, with ``invalid command name "f/trc_chip_fast.lib"``.

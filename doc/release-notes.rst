@@ -2,6 +2,60 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 hands off the signed-off database of Suni-TRC, run eco-8, in place of release 1.0's eco-5.
+It is the commit of main tagged ``v1.1``. The release run (``signoff run --release``, folder
+``build/signoff/release``) ended ``SIGNOFF PASS`` with 30 checks passed, as did the whole run of ``make
+signoff``, both on this machine's build of eco-8.
+
+What changed since 1.0:
+
+- Metal fill of Metal2 and Metal3 down to the kit's 1.0 um pieces at 0.42 um, which closes the Metal2
+  density window that release 1.0 left open. DRC passes every main rule and density window.
+- Two more post-route repairs. The second shares tie cells (2,197 left of 6,216) and sets the macro
+  clock pins by pin buffer size or by tapping the macro pin straight from the tree; the third mends 1 ps
+  of hold that the second cost. Utilization is 52.49% with the antenna diodes.
+- The post-route repair's routing rounds now work on a repaired database: nets without global routes are
+  routed as new nets, and kept nets take the guides of earlier repairs.
+- The target check's offset fault plants a delay cell on way 0's B_CLK, since the old fault planted
+  nothing on eco-8.
+
+Results of run eco-8, from the whole sign-off run (``make signoff``) and ``make check-targets``:
+
+====================================== =================================================
+Figure                                 Value
+====================================== =================================================
+Sign-off                               SIGNOFF PASS, 30 checks
+Setup, func, slow / fast               +0.268 / +4.132 ns
+Hold, func, slow / fast                +0.058 / +0.033 ns
+Setup, shift, slow / fast              +2.578 / +6.354 ns
+Hold, shift, slow / fast               +0.110 / +0.045 ns
+core_clk insertion, slow / fast        2.930 / 1.285 ns
+Skew core_clk, probe_clk, rd_clk, slow 0.566, 0.248, 0.336 ns
+Skew core_clk, probe_clk, rd_clk, fast 0.275, 0.104, 0.180 ns
+Offsets within 150 ps of plan          11 of 13 pins
+Utilization                            52.49% with antenna diodes, 52.46% without
+Power on the sustained workload        61.87 mW at typical
+Static drop, VDD / VSS                 0.40% (4.84 mV) / 0.35% (4.21 mV)
+DRC, main rules and density            no violation; Pad.fR markers of the kit's pads not counted
+LVS                                    25 of 25 items pass
+====================================== =================================================
+
+The offsets of each group, slow and fast, are in ``doc/offset_table.md``: dict_read -0.128 to -0.041
+and -0.045 to +0.006 ns, dict_write -0.128 to -0.047 and -0.045 to +0.008 ns, store -0.226 to -0.151 and
+-0.108 to -0.074 ns.
+
+What is open in 1.1:
+
+- ``check_targets`` in ``signoff/pending``: way1 and way3 A_CLK at +0.002 and +0.006 ns at the fast
+  corner, against a window that ends at 0.00.
+- Neither the whole run nor the release run was made on a clean checkout with an empty build folder.
+
+The hand-off views are those of release 1.0, written again from eco-8 by ``make handoff``, with their
+checksums in the README.
+
 Release 1.0
 ===========
 

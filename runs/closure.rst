@@ -415,6 +415,101 @@ It added 19 guard and 9 hold buffers. Its first routing round (3,053 nets) stood
 violations in iterations five to seven, 59 of them shorts on Metal4, and the eighth iteration had not ended
 after 25 minutes, so the run was stopped. Its database was not used. The shorts were not analysed.
 
+Density, tie cells and the last offsets
+=======================================
+
+Three items were left open on eco-5: one Metal2 density window, utilization 0.01 point over its band
+with the antenna diodes, and four macro clock pins outside their windows. This round takes each at its
+cause, with scripts of commits ``51a7ff7`` and ``2975460`` and the commit that closes this record.
+
+Metal2 density
+--------------
+
+The fill took the technology file's fill sizes, 2.0 um wide and 0.6 um apart, as the smallest it would
+draw. The kit's maximal rule deck holds metal fill to 1.0 um of width and 0.42 um of space (M2Fil.a1 and
+M2Fil.b), the kit's own filler draws 1.0 um squares at 0.42 um, and between the logic's wires a 1.0 um
+piece finds room where a 2.0 um piece does not: in the failing window the area that can take fill grows from 17.2% to 27.4% of the
+window. ``flow/fill.py`` now draws the gap fill and the polygon pieces of Metal2 and Metal3 down to
+1.0 um at 0.42 um. On eco-5's GDS, our own window count puts the sparsest 800 um window at 28.6% for
+Metal2 and 32.3% for Metal3, and ``signoff run --only drc`` passed every rule and density window; its
+only failing item was the pending row of M2Fil.h, which then went.
+
+Tie cells
+---------
+
+The floorplan gives each tied pin a tie cell of its own (``repair_tie_fanout -separation 0``): 6,216
+cells, 45,113 um2, 0.81 point of utilization. A later repair now lets each tie cell drive the pins of
+up to three more tie cells of its kind within 20 um, and removes those cells. On eco-5 that removed
+4,019 cells (29,178 um2). The tie nets are short and change only their tie cell.
+
+Second repair, eco-7
+--------------------
+
+Run eco-7 is the second repair of eco-5 with tie sharing and the later clock step (pin buffer sizes, then
+the tap net straight to the macro pin). It took three trials, each stopped at a cause that we then
+fixed in the scripts.
+
+- First trial. Its first routing round stood at 102, 88 and 88 violations, 61 of them Metal4 shorts as
+  in eco-6. The router's report names them::
+
+     srcs: net:VSS net:clknet_3_1_0_core_clk_core_regs
+     bbox = (1460.0600, 776.4350) - (1460.2600, 789.7450) on Layer Metal4
+
+  41 shorts with VSS and 18 with VDD lie at x = 1,460 um over way1 (718 to 938 um in y). The clock
+  step had resized way1's and way3's read pin buffers, so the tree net lost its wire. The incremental
+  global route keeps the old route of a net whose pins all stay in their gcells, and such a net, whose
+  wire is gone, then has no guides. The repair gave it guides over its pins' box on Metal1 to Metal4,
+  which spans way1, and the router could only cross the SRAM on Metal4 through its supply straps. The
+  two nets without routes (also a MISR net behind a hold buffer) are now rebuilt as new nets of the same
+  name in a second incremental route, which routes the clock net around the macro's east edge.
+- Second trial. Round 1 ended at 14 violations and round 2 at 17, which stopped the run. All were Metal2
+  shorts at the pins of new cells beside kept wires, and the round picked no nets over the changed cells
+  (``nets over changed cells: 0 more``). A later repair starts on a database that holds guides only for
+  the nets of the last round before, so the rounds could neither find the kept nets nor route them. The
+  rounds of a later repair now take the guides of each repair before and of the global route for nets
+  that kept their wires (``flow/eco_pick.py --fallback-guides``).
+- Third trial. Round 1 routed 3,096 nets, 172 of them over changed cells, and ended clean, and its
+  antenna check found nothing. This is eco-7.
+
+eco-7 removed 4,019 tie cells, added 19 guard and 9 hold buffers, resized way1's and way3's read pin
+buffers (buf_8 and buf_2) and took the pin buffers of way2's B_CLK and bank1's A_CLK away. Extracted::
+
+   Final, extracted:
+   worst slack max 0.268
+   tns max 0.00
+   worst slack min -0.001
+
+The hold miss ends at way2's B_ADDR[0] at the fast corner: the bypassed B_CLK came out later than the
+repair's estimate of its unrouted branch. Our target check met utilization (52.46%) and every target but
+dict_read at the fast corner (up to +0.006 ns, window to 0.00). In parallel, run eco-7b repaired eco-5
+the same way without the clock step: +0.270 ns and +0.020 ns, utilization 52.47%, and the offsets of
+eco-5.
+
+Third repair, eco-8
+-------------------
+
+Run eco-8 is a third repair, of eco-7, with the same scripts. The clock step found every pin as routed
+and changed nothing (way1 +0.002 and way3 +0.006 ns at fast, each already at its best size). No tie
+cells were left to share. The repair added one hold buffer, on way2's B_ADDR[0], and three guard
+buffers, and eight nets changed. Round 1 routed 1,692 nets (4,049, 379, 260, 1, 0 violations); the
+antenna check found one net, whose diodes left three nets without wires, and round 2 routed those with
+the macro nets (1,674) clean. Extracted::
+
+   Final, extracted:
+   worst slack max 0.268
+   tns max 0.00
+   worst slack min 0.033
+
+Our target check on eco-8 meets utilization (52.46%), hold cells (0.88%), skew (core_clk 0.566 / 0.275 ns,
+probe_clk 0.248 / 0.104, rd_clk 0.336 / 0.180 at slow / fast) and insertion (2.930 ns at slow), and 11 of
+the 13 offset pins. way1 and way3 A_CLK stay at +0.002 and +0.006 ns at the fast corner against a window
+that ends at 0.00, each at its best pin buffer size with no other tap tried. core_clk skew at slow grew
+from 0.536 to 0.566 ns in this repair, with the latest register now ``u_core.u_dict.rdata_q[58]``.
+
+The make flow runs the three repairs in turn (``ECO_PASSES = 1 2 3``), each on the one before's extracted
+routes, as these runs did in their own build folders; their databases were then put in ``build/flow``
+under the names that the make flow gives them (``repaired_1``, ``repaired_2``, ``final``).
+
 Results
 =======
 
@@ -426,24 +521,28 @@ Results
      - route-4 (third pass)
      - eco-4 (its repair)
      - route-5 (rebuild)
-     - eco-5 (its repair, final)
+     - eco-5 (its repair)
+     - eco-8 (third repair, final)
    * - setup WNS / TNS at slow (ns)
      - -1.716 / -85.32
      - +0.243 / 0
      - -0.151 / -7.61
      - +0.243 / 0
      - +0.255 / 0
+     - +0.268 / 0
    * - hold WNS at fast (ns)
      - -0.019
      - -0.048
      - -0.010
      - -0.048
      - +0.004
+     - +0.033
    * - slew, capacitance and clock slew misses in sign-off
      - 27 slew, 32 capacitance
      - 1 slew, 1 capacitance (our extraction)
      - 4 slew, 3 capacitance, 2 clock pins
      - not run
+     - none
      - none
    * - core_clk skew, slow / fast (ns)
      - 0.657 / 0.305
@@ -451,25 +550,30 @@ Results
      - 0.540 / 0.299
      - not measured
      - 0.528 / 0.270
+     - 0.566 / 0.275
    * - core_clk insertion, slow (ns)
      - 2.882
      - not measured
      - 2.904
      - not measured
      - 2.891
+     - 2.930
    * - offset pins within their window
      - 6 of 13
      - not measured
      - 9 of 13
      - not measured
      - 9 of 13
+     - 11 of 13
    * - utilization, without / with antenna diodes
      - 52.15%
      - not measured
      - 52.97%
      - not measured
      - 52.98% / 53.01%
+     - 52.46% / 52.49%
    * - router violations
+     - 0
      - 0
      - 0
      - 0
@@ -479,15 +583,47 @@ Results
 Unchecked or open
 =================
 
-- Four macro clock pins miss their window on eco-5 (way1 and way3 A_CLK, way2 B_CLK, bank1 A_CLK). The
-  second repair that would have set them (eco-6) did not converge in its routing and was stopped.
-- Utilization is 53.01% when the antenna diodes are counted, 0.01 point over the band.
-- One Metal2 density window misses its 25% minimum (23.4%) after three fill patterns; it stays in
-  ``signoff/pending``.
+- way1 and way3 A_CLK miss their offset window at the fast corner on eco-8 (+0.002 and +0.006 ns against
+  a window that ends at 0.00). Five repairs have set the macro clock pins (eco-2, eco-4, eco-5, eco-7,
+  eco-8); the next step for these two is a tap one level higher, judged after every other change on the
+  same net. They stay in ``signoff/pending``.
+- ``make signoff`` was run on the database built here stage by stage, not on a clean checkout with an
+  empty build folder (about four and a half hours of flow).
+- The clock step's figure for a pin whose buffer keeps its size reads a few ps early, because the trial
+  sizes leave the pin net's extracted parasitics behind.
 - The drain mux was not given a region: with proper drivers the drain path met timing in route-4 where
   it sits, and no register stage was added to the RTL.
 
+Sign-off on eco-8
+=================
+
+``make signoff`` ran the whole sign-off on eco-8 and its GDS (folder ``build/signoff/trc_chip``) and
+ended ``SIGNOFF PASS trc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults``. The figures
+line of that run::
+
+   power_mw=61.874 period_ns=8.695 setup_slack_ns=0.26796 hold_slack_ns=0.033323
+   cell_area_um2=1.5636e+06 wire_length_um=5.0928e+06
+
+The release run (``signoff run --release``, folder ``build/signoff/release``, code of commit
+``4317ee2``) on the same database and GDS ended ``SIGNOFF PASS`` with 30 checks passed too. The record
+file ``runs/signoff.csv`` was written by a run of its own with ``--record`` and every check but drc and
+lvs (folder ``build/signoff/record``), since a release run compares with the record and cannot write it.
+
+Before and after this round:
+
+=================================== ====================== ======================
+Figure                              eco-5                  eco-8
+=================================== ====================== ======================
+Sign-off verdict                    SIGNOFF OPEN (drc)     SIGNOFF PASS
+Metal2, sparsest 800 um window      23.4%                  over 25% (drc passes)
+Utilization with antenna diodes     53.01%                 52.49%
+Tie cells                           6,216                  2,197
+Offset pins within their window     9 of 13                11 of 13
+Setup / hold, extracted (ns)        +0.255 / +0.004        +0.268 / +0.033
+core_clk skew, slow (ns)            0.528                  0.566
+=================================== ====================== ======================
+
 The placement of the units on the final database is drawn in ``doc/images/units_final.png`` (``make
-unit-picture``, drawn again on eco-5 and unchanged from eco-4): the drain path's
+unit-picture``, drawn on eco-5 and not drawn again on eco-8, whose repairs only removed tie cells and added buffers): the drain path's
 952 cells, buffers now among them, sit in the store column's channels and beside the packer's registers,
 as on route-3 (``doc/images/units_route3.png``).

@@ -50,6 +50,9 @@ eco-4      post-route     -0.151    -7.61     -0.010    -        0     1,589,970
 route-5    detailed route +0.243    0         -0.048    -        0     -           -        closure.rst
 eco-5      post-route     +0.255    0         +0.004    -        0     1,591,018   -        closure.rst
 eco-6      post-route     -         -         -         -        77    -           -        closure.rst
+eco-7      post-route     +0.268    0         -0.001    -        0     1,562,091   -        closure.rst
+eco-7b     post-route     +0.270    0         +0.020    -        0     -           -        closure.rst
+eco-8      post-route     +0.268    0         +0.033    -        0     1,562,146   -        closure.rst
 ========== ============== ========= ========= ========= ======== ===== =========== ======== ===========
 
 Runs up to groute-2 used N_TRIG = 8; synth-2 and later runs use N_TRIG = 4, the committed value, and
@@ -70,6 +73,10 @@ route-4 on 8 threads, timed extracted after three routing rounds. route-5 is the
 from synthesis on a new machine (commit ``a41b76f``, 6 threads), and it repeated route-4's figures;
 eco-5 is its repair, timed extracted after three routing rounds, and the final database. eco-6 was a
 second repair of eco-5, stopped in its first routing round; its DRC column is the router's count then.
+eco-7 is the second repair of eco-5 with shared tie cells, in its third trial (the first two were stopped
+in their routing rounds, closure.rst), and eco-7b the same repair without the clock step, run beside it as
+a fallback. eco-8 is the third repair, of eco-7, and the final database; all three are timed extracted
+on 6 threads, and their area leaves out the antenna diodes as the rows above do.
 
 The stitch-1 slack is a scan input crossing that the SDC then bounded. stitch-2 is the final script and
 SDC, run again to check them, with ideal clocks. The cts-1 figures are those before repair, with the tree

@@ -9,135 +9,156 @@ flat timing is what sign-off times.
 
 ![Routed trc_chip](doc/images/routed.png)
 
-The picture is the routed design of the final database (runs route-5 and eco-5):
-dictionary ways in the south-west around their lookup channel, trace banks and the signature RAM in a
-column under the north edge on the east side, the pad ring around the core.
+The picture is the routed design of the final database (run route-5 and its three post-route repairs,
+eco-5, eco-7 and eco-8): dictionary ways in the south-west around their lookup channel, trace banks and
+the signature RAM in a column under the north edge on the east side, the pad ring around the core.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit `d296596` (one clock gate per dictionary
-set); an RTL change after it needs a reason from a report, a review or a failing test, named in its commit.
-The outline was fixed at freeze for 52% in the routed design: core 2,100 x 2,646 um, die 2,860 x 3,402 um
-(specification, Floorplan).
+The design is signed off. The whole sign-off run on the final database ended `SIGNOFF PASS` with 30
+checks passed, both modes, all three corners, goals and record among them. One target of our own stays
+open: two of the thirteen macro clock pins land 2 and 6 ps past their offset window at the fast corner.
 
-The final database is `build/flow/final.odb`, run eco-5: the whole flow rebuilt from synthesis on a clean
-build folder (route-5, the same figures as the third pass's route-4) with one post-route repair (scripts
-of commit `a41b76f`, 6 threads). Its GDS is filled by `flow/fill.py` of commit `26f0bdb`. The closure
-work is recorded by class in `runs/closure.rst` and the runs in `runs/runs.rst`.
+RTL freeze is declared at commit `d296596` (one clock gate per dictionary set); an RTL change after it
+needs a reason from a report, a review or a failing test, named in its commit. The outline was fixed at
+freeze for 52% in the routed design: core 2,100 x 2,646 um, die 2,860 x 3,402 um (specification,
+Floorplan).
+
+The final database is `build/flow/final.odb`, run eco-8: route-5 (the whole flow rebuilt from synthesis,
+scripts of commit `a41b76f`) with three post-route repairs, eco-5, eco-7 and eco-8, each on the one
+before's extracted routes (scripts of commit `e0f1e11`, 6 threads). `make` runs the three repairs in turn
+(`ECO_PASSES = 1 2 3`). Its GDS is filled by `flow/fill.py` of commit `e0f1e11`. The figures below come
+from commit `4317ee2`, whose flow scripts are those of `e0f1e11`. The closure work is recorded by class
+in `runs/closure.rst` and the runs in `runs/runs.rst`.
 
 What closed in this round:
 
-- Setup and hold. The repair no longer adds buf_1 cells, which had cost eco-4 0.39 ns once routed. eco-5
-  ends at +0.255 ns of setup and +0.004 ns of hold, extracted.
-- Electrical. Macro pins whose slew or load lies near their limit get a buffer beside the pin before the
-  routing rounds, since every round routes the macro pin nets again. No pin misses its limit.
-- Clock slew. The rd_clk reset synchronizer's flops, 1.1 mm from their leaf buffer, get a buffer of their
-  own. The worst clock pin slew is 127 ps at typical (limit 150).
-- Layout. LVS passes on the final GDS, and DRC passes every rule but one Metal2 density window.
-- The four-state reset simulation now also runs on the final netlist (`make reset-sim-final`).
+- Layout density. The fill now draws Metal2 and Metal3 pieces down to the kit's 1.0 um at 0.42 um, and
+  the sparsest Metal2 window went from 23.4% to 28.6% (our own window count). DRC passes every main rule
+  and density window.
+- Utilization. A later repair lets one tie cell drive up to four tied pins within 20 um, which removed
+  4,019 of the 6,216 tie cells (29,178 um2). The routed design is at 52.49% with the antenna diodes
+  (sign-off's count and our floorplan check) and 52.46% without them.
+- Offsets. The second repair set way2's B_CLK and bank1's A_CLK by taking their pin buffers away, and
+  way1's and way3's A_CLK by pin buffer size. Eleven of the thirteen pins are within 150 ps of their plan
+  at both corners, against nine on eco-5.
+- Post-route repair of a repaired database. Two faults stopped every later repair so far: a changed net
+  that the incremental global route left without guides got guides over its pins' box, which sent a clock
+  net across way1 on Metal4 into the SRAM's supply straps, and the kept nets had no guides, so the rounds
+  could neither find nor move the wires beside a violation. Both are mended, and eco-7 and eco-8 routed
+  clean in one and two rounds.
+- Hold. The bypassed B_CLK came out later than estimated and cost 1 ps of hold on way2's B_ADDR[0] in
+  eco-7; the third repair mended it with one hold buffer.
 
-### Release 1.0 and hand-off views
+### Release 1.1 and hand-off views
 
-This is release 1.0, the commit of main tagged `v1.0`. It is not signed off: the whole sign-off run ended
-`SIGNOFF OPEN` on one DRC density window, and the release run (`signoff run --release`, folder
-`build/signoff/release`, on the same database and GDS) ended `SIGNOFF FAIL` with 29 checks passed, the
-record among them, and drc failed on the same window, since a release allows no pending row. The open
-items below stand with their best figures, and `doc/release-notes.rst` says the same in short.
+This is release 1.1, the commit of main tagged `v1.1`, the first release that is signed off. The release
+run, `signoff run signoff/trc_chip.toml --release` on the final database and GDS (folder
+`build/signoff/release`, code of commit `4317ee2`), ended `SIGNOFF PASS trc_chip: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`. It was run on this machine's build, not on a clean checkout
+with an empty build folder. Release 1.0 (tag `v1.0`, run eco-5) was not signed off; its record stays in
+`doc/release-notes.rst`. The one open target of our own, the two dict_read pins, stands in
+`signoff/pending` and below with its best figure.
 
-`make handoff` and `make handoff-excerpts` wrote the views from the final database (run eco-5, database
-sha256 `17b62790...8c24`) at commit `800eee2`, whose code the release commit carries unchanged.
-`doc/handoff.rst` describes each view and how it is made, and `doc/signoff` holds the short excerpts of
-the whole run's reports.
+`make handoff` and `make handoff-excerpts` wrote the views from the final database (run eco-8, database
+sha256 `7d9f915b...3ab5`) at commit `4317ee2`. `doc/handoff.rst` describes each view and how it is made,
+and `doc/signoff` holds the short excerpts of the whole run's reports.
 
 | View | Contents | sha256 |
 |---|---|---|
-| `trc_chip.gds` | filled, sealed layout | `7059aa5e8d5305a8930f96140a21b3fc882eeed6a9961d4ed97251739cdcc906` |
-| `trc_chip.v` | netlist for simulation, without fill, diodes and bond pads | `699193a9bc2228fe0be41759ad04289ffb14c782a07d9410a2872aed27e8ab64` |
-| `trc_chip_lvs.v` | netlist of every cell with supply pins, for LVS | `0c05789ada55ac015475dbb64c18d1e118af56b144afb28565a3eaf465a61ea2` |
+| `trc_chip.gds` | filled, sealed layout | `e957f0d277f54fb31fedba7609ef9e457c3d352d3fcc639252f6cf2fee0e871b` |
+| `trc_chip.v` | netlist for simulation, without fill, diodes and bond pads | `54ad4a5d502d5263e998f76d0c81c3eb78fe0823b1d423fd104401c80d834937` |
+| `trc_chip_lvs.v` | netlist of every cell with supply pins, for LVS | `e20ec4d521edce2b7b5a75d96bd4d5e2d5a581c84cadbaf19746ddcc760190fa` |
 | `trc_chip_func.sdc` | constraints of mode func as signed off | `68ba3a4ffbcc53c1cf4d23cdd582053bde6d8aaa622158533075640a34f080f0` |
 | `trc_chip_shift.sdc` | constraints of mode shift as signed off | `09256bfd61269fb5fa57639c458dfc79934159952c52e9622b419423d8bcfb6c` |
-| `trc_chip_slow.spef` | parasitics, slow corner | `275c4e67dfce91214a86a92ba156c35a5f37115db0faf3667993cd0a33c41d27` |
-| `trc_chip_fast.spef` | parasitics, fast corner | `e4877ba477174c41185c4fc925343b97c2de97463a5b810009e3ef1efab76aea` |
-| `trc_chip.lef` | abstract LEF | `0e92746daed01ab4f6a62403296d151f4018719a13c2a0204dc61d5650b4807d` |
-| `trc_chip_slow.lib` | timing model, slow corner, mode func | `ee9e54ed4f8086a97c289a62efb41045fb2de300aa87407ee69f2c78ab3579b3` |
-| `trc_chip_fast.lib` | timing model, fast corner, mode func | `f319d7b67d7a9d012b954b34b2d8096100e1efec8a3728acd5a2eab4fbcf7d28` |
+| `trc_chip_slow.spef` | parasitics, slow corner | `07537f7e0e1860793c857594c7ba5273284212894425f4f6496570a6c1c3b801` |
+| `trc_chip_fast.spef` | parasitics, fast corner | `6a5475e477b8b2a0063ada570d9b2ded80f25e2f7218dca3986b85cb684ebbc6` |
+| `trc_chip.lef` | abstract LEF | `4b14e6b5b05b9c090bc7b0af4a8bbb2dd30f35a2729b9fe99e295a542f13a74a` |
+| `trc_chip_slow.lib` | timing model, slow corner, mode func | `ddd53a8ab87c693acc3683b3a780578067b2d3c168b3053b923bf51280b028d2` |
+| `trc_chip_fast.lib` | timing model, fast corner, mode func | `a47f26fadebbd6ce920c6c9173fceeba1e931090a9a7126acd8a7f969e5b59a2` |
 | `trc_chip_pads.csv` | pad list: name, edge, slot, bond-pad centre | `ef8beb695fbb41c6fff2ef51ac9d36410487824896ff6efd8fd928e882d1dcff` |
 
 ### Figures of the final database
 
-Timing figures are sign-off's (the whole run below), the clock and area figures our target check (`make
-check-targets`) on the same database.
+Timing, power and IR figures are sign-off's (the whole run below), the clock and area figures our target
+check (`make check-targets`) on the same database.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at the slow corner | met at 8.695 ns | +0.255 ns (func), +2.599 ns (shift) | met |
-| Hold at the fast corner | met | +0.004 ns (func), +0.018 ns (shift) | met |
+| Core clock, setup at the slow corner | met at 8.695 ns | +0.268 ns (func), +2.578 ns (shift) | met |
+| Hold at the fast corner | met | +0.033 ns (func), +0.045 ns (shift) | met |
 | Throughput | 100 M vectors/s without loss | `FIGURE sustained_mvps 100` | met in RTL simulation |
 | F to TOK latency | 5 core cycles | 5, asserted in `trc_core` | met in RTL simulation |
-| Utilization | 52% within 1 point | 52.98% without the antenna diodes (our target check), 53.01% with them (sign-off's count and our floorplan check) | missed by 0.01 point with the diodes |
+| Utilization | 52% within 1 point | 52.49% with the antenna diodes (sign-off and our floorplan check), 52.46% without (our target check) | met |
 | Signal layers | Metal1 to Metal5 | no signal wire above Metal5 | met |
-| core_clk insertion from the pad | 3.5 ns | 2.891 ns slow, 1.281 ns fast | met |
-| Skew, unplanned core_clk sinks | 0.6 ns | 0.528 ns slow, 0.270 ns fast | met |
-| Skew, probe_clk and rd_clk | 0.5 ns | probe_clk 0.255 / 0.109 ns, rd_clk 0.335 / 0.180 ns (slow / fast) | met |
-| Offsets within 150 ps of plan | dict_read -0.15, dict_write -0.10, store -0.15 ns | 9 of 13 pins met, see the table below | missed |
-| Hold and delay cells | under 8% of cell area | 0.85% | met |
-| Power on the workload | reported | 61.95 mW at typical | reported |
+| core_clk insertion from the pad | 3.5 ns | 2.930 ns slow, 1.285 ns fast | met |
+| Skew, unplanned core_clk sinks | 0.6 ns | 0.566 ns slow, 0.275 ns fast | met |
+| Skew, probe_clk and rd_clk | 0.5 ns | probe_clk 0.248 / 0.104 ns, rd_clk 0.336 / 0.180 ns (slow / fast) | met |
+| Offsets within 150 ps of plan | dict_read -0.15, dict_write -0.10, store -0.15 ns | 11 of 13 pins met, see the table below | missed at fast by 6 ps |
+| Hold and delay cells | under 8% of cell area | 0.88% | met |
+| Power on the workload | reported | 61.87 mW at typical | reported |
 | IR drop per rail | within 3% | VDD 0.40%, VSS 0.35% | met |
-| Bench run time | under 40 s for all runs | 16.3 s of simulation (`rtl_simulation_s` of the whole run) | met |
+| Bench run time | under 40 s for all runs | 18.8 s of simulation (`rtl_simulation_s` of the whole run) | met |
 
 Planned against achieved offsets, generated by `make offset-table` on the final database
 (`doc/offset_table.md`, ns):
 
 | Group | Plan | Slow corner | Fast corner | Verdict |
 |---|---|---|---|---|
-| dict_read (A_CLK of the ways) | -0.15 | -0.129 to -0.035 | -0.046 to +0.019 | way1 and way3 missed at fast |
-| dict_write (B_CLK of the ways) | -0.10 | -0.129 to +0.099 | -0.046 to +0.073 | way2 missed |
-| store (A_CLK of banks and signature RAM) | -0.15 | -0.225 to +0.044 | -0.107 to +0.014 | bank1 missed |
+| dict_read (A_CLK of the ways) | -0.15 | -0.128 to -0.041 | -0.045 to +0.006 | way1 and way3 missed at fast |
+| dict_write (B_CLK of the ways) | -0.10 | -0.128 to -0.047 | -0.045 to +0.008 | met |
+| store (A_CLK of banks and signature RAM) | -0.15 | -0.226 to -0.151 | -0.108 to -0.074 | met |
 
-The four pins that miss are those whose pin buffer the repair's clock step moved to another tree net.
-way1 and way3 went onto one net with buf_16 pin buffers, each judged before the other loaded it, and came
-out 0.15 ns later at slow than judged. A second repair that only resizes or bypasses pin buffers on the
-routed wires (run eco-6) brought all four within the window in its estimate, but its first routing round
-stalled at 77 violations after seven iterations and was stopped.
+way1 and way3 A_CLK sit at +0.002 and +0.006 ns at the fast corner, where the window ends at 0.00, and
+at -0.054 and -0.041 ns at slow. Both hang on one tree net, `clknet_3_1_0`, about 300 um above their pin
+buffers, and each is at its best pin buffer size; a tap one level higher is the next step, which the
+later repairs leave out because two such retaps in eco-5 came out 0.15 ns later than judged. The offset
+sweep (`spec/offset_sweep.rst`) puts both pins about 0.1 ns inside their timing windows.
 
 ### Sign-off
 
-`signoff run signoff/trc_chip.toml --record` on the final database and GDS (scripts of commit `26f0bdb`,
-folder `build/signoff/trc_chip`) ended `SIGNOFF OPEN` (not signed off):
+`make signoff` ran `signoff run signoff/trc_chip.toml` on the final database and GDS (folder
+`build/signoff/trc_chip`, commit `e0f1e11` with the fault target change of `4317ee2` not yet in) and ended
+`SIGNOFF PASS`:
 
-- Passed (28): lock, design, size, bench, structure, crossings, equiv, coverage, mutants (30 of 30 and 18
-  of 20), gatesim (24 items on the synthesized and the final netlist), rtl, placement, macros, grid,
-  routing, antenna, power (61.95 mW on the workload at typical), ir (VDD 0.40%, VSS 0.35%), lvs,
-  corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals. Not
-  applicable: frozen, rebuilt, levels, faults; record wrote `runs/signoff.csv`.
-- Open (1): drc, on one Metal2 density window (23.4% against 25%), listed in `signoff/pending`. Every
-  other rule of the main deck and density passes; before the fill change the same window also held
-  Metal3 at 24.65%.
-- The timing figures of the run: setup +0.255 ns (func, slow), +2.599 ns (shift, slow); hold +0.004 ns
-  (func, fast), +0.018 ns (shift, fast); worst clock pin slew 127 ps at typical.
+- Passed (30): lock, design, size, bench, structure, crossings, equiv, coverage, mutants (100% and 90%
+  of the control mutants), gatesim (24 items on the synthesized and the final netlist), rtl, placement,
+  macros, grid, routing, antenna, power (61.87 mW on the workload at typical), ir (VDD 0.40%, VSS
+  0.35%), drc (main rules and density, no violation), lvs (25 items), corners, parasitics, slack,
+  clocks, electrical, sdc, constrained, exceptions, goals and record. Not applicable: frozen, rebuilt,
+  levels, faults.
+- The timing figures of the run: setup +0.268 ns (func, slow), +2.578 ns (shift, slow); hold +0.033 ns
+  (func, fast), +0.045 ns (shift, fast); worst clock pin slew 127 ps at typical.
+- `runs/signoff.csv` holds eco-8's figures. `make signoff` does not record, so they were written by
+  `signoff run --record` with every check but drc and lvs (folder `build/signoff/record`, 27 passed,
+  `SIGNOFF PARTIAL` as any run with `--only`), on the same database and the same day; drc and lvs add no
+  figure to the file. The record check of the whole run compared eco-8 with eco-5's record and passed.
 
 The configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of
-over 10,000 cells does; the main rules and density stay. `runs/signoff.csv` was written by this run.
+over 10,000 cells does; the main rules and density stay.
 
-Our own checks on the same database: the target check above; the scan shift simulation of all twelve
-chains on the final netlist (`make scan-shift`, chains of 1,135 to 43 flops, all pass); the four-state
-reset simulation on the RTL and on the final netlist (`make reset-sim`, `reset-sim-final`, both pass);
-the scan chain check on the final database (pass); the floorplan check on the final database, which fails
-only its utilization line (53.01% with the antenna diodes). Every fault target fails its check as it must.
-`make handoff` wrote the hand-off views of the final database into `build/handoff`. Each open item stands
-in `signoff/pending`.
+Our own checks in the same `make signoff`, on the same database: the floorplan check (utilization 52.49%,
+pass), the scan chain check (pass), the scan shift simulation of all twelve chains on the final netlist
+(`make scan-shift`, all pass), the four-state reset simulation on the RTL and on the final netlist
+(`make reset-sim`, `reset-sim-final`, both pass), and the target check, which fails only the dict_read
+offsets at the fast corner (listed in `signoff/pending`). Every fault target fails its check as it must;
+the target check's fault had planted nothing on eco-8 (way 0's two ports share one arrival there), so it
+now makes way 0's B_CLK pin buffer a delay cell, and `make check-targets-fault` passes with it.
+
+What was not run: `make signoff` on a clean checkout with an empty build folder. The final database was
+built by the committed scripts stage by stage on this machine, the repairs in build folders of their own,
+and the whole flow from synthesis takes about four and a half hours here.
 
 Known weaknesses:
 
-- Utilization sits at the top of its band: 52.98% of the core without antenna diodes, 53.01% with them.
-  The 6,216 tie cells, one for each tied pin, take 45,113 um2 (0.8 points), most of which shared tie
-  cells would save. The 264 antenna diodes take 1,437 um2.
-- One Metal2 density window misses its minimum (23.4% against 25%), see `signoff/pending`.
-- Each routing round of the post-route repair reroutes all 3,009 nets on macro pins, because the router
-  cannot read back its own off-grid macro pin access (DRT-1010); a round takes 15 to 25 minutes, and a
-  later repair's round did not converge in 30.
-- The clock step judges a retapped branch before its wire exists, and two retaps onto one net misled
-  it. Four macro clock pins miss their window.
+- Two dict_read pins miss their offset window at the fast corner by 2 and 6 ps (see above).
+- core_clk skew at the slow corner is 0.566 ns against 0.6, 30 ps more than before the last repair.
+- The plan of the store group, -0.15 ns, lies 5 ps past the hold edge of bank 3's data inputs at the slow
+  corner in the offset sweep; the routed pins keep 55 ps.
+- Each routing round of a post-route repair reroutes every net on a macro pin, because the router cannot
+  read back its own off-grid macro pin access (DRT-1010).
+- The clock step's estimate of a pin whose buffer keeps its size reads a few ps early (way3: +0.002 judged,
+  +0.006 routed), and a bypassed branch comes out later than estimated, which needs the third repair.
 - Mutant 105 (a trace bank's write hold under scan_en) survives; no run that must also pass on the scan
   netlist can show it. Mutant 108 is equivalent, argued in `runs/mutants.rst`.
 - The parser queue's room rests on the traffic rates with about one word of margin, and fails if rd_clk
@@ -177,7 +198,7 @@ command, which is the project's sign-off. `make model` also needs Debian's `rumu
 | `make place` | floorplan, pad ring, macros, scan flops, power grid, global and detailed placement |
 | `make place-check` | holds the placed database to the floorplan and scan targets |
 | `make stitch`, `clock-tree`, `repair`, `shift-hold`, `global-route`, `route` | the stages after placement, each from the previous database |
-| `make eco` | extraction of the routed design, the macro clock pin step and repair on the extracted parasitics, routing rounds until the router ends clean |
+| `make eco` | three post-route repairs in turn, each: extraction, the macro clock pin step, tie cell sharing (from the second) and repair on the extracted parasitics, routing rounds until the router ends clean |
 | `make gds` | streams the routed design with the kit's cells and macros, adds the seal ring and fill |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at both corners, netlist and the constraints of both modes in `build/handoff` |
 | `make signoff` | the whole chip to GDS, `signoff run` on every check, and our own checks |
