@@ -220,24 +220,15 @@ At the fast corner a readout output can reach its pin less than 2 ns after rd_cl
 puts delay cells in front of an output pad wherever the fast corner needs them to hold the 2 ns minimum.
 The probe inputs' hold is met by delay cells at the input registers, against probe_clk's insertion.
 
-The slack against these windows, in mode ``func``, is below. It comes from our extraction of eco-5 in
-the flow's own session (``flow/load.tcl``, both corners loaded), which follows sign-off's extraction and
-corner scaling. It was not measured again on eco-8, whose two later repairs changed tie cells, macro
-clock pins and some guard and hold buffers; sign-off's slack check on eco-8 passed these ports with the
-rest.
+The slack against these windows, in mode ``func``, is below, written by ``make offset-table`` from the
+final database (run eco-8) with its extracted parasitics. It follows sign-off's extraction and corner
+scaling, and sign-off's slack check on the same database passed these ports with the rest.
 
-========================== ==================== ====================
-Ports                      Setup, slow / fast   Hold, slow / fast
-========================== ==================== ====================
-rd_data, rd_valid          +4.380 / +8.561 ns   +3.538 / +0.090 ns
-probe_data, probe_valid,   +3.233 / +4.132 ns   +0.109 / +0.560 ns
-probe_cfg
-rd_rdy                     +9.141 / +10.008 ns  +1.547 / +1.757 ns
-========================== ==================== ====================
+.. include:: interface_slack.rst
 
 A readout beat therefore settles 4.38 ns inside its 12 ns at the slow corner, and at the fast corner it
-changes 90 ps after the 2 ns hold that the host needs. The probe inputs' hold is tightest at the slow
-corner (109 ps, at ``input_data[22]``).
+changes 91 ps after the 2 ns hold that the host needs. The probe inputs' hold is tightest at the slow
+corner (111 ps, at ``probe_data[22]``).
 
 Power and IR drop
 =================

@@ -283,6 +283,22 @@ foreach {group plan} $offset_groups {
   group_paths $group achieved
 }
 
+# BOARD INTERFACES
+# Worst setup and hold slack of each board interface against its window in the constraints.
+set interfaces {
+  readout {rd_data[*] rd_valid} -to
+  probe {probe_data[*] probe_valid probe_cfg} -from
+  ready rd_rdy -from
+}
+if {!$sweep} {
+  foreach {interface ports direction} $interfaces {
+    foreach {check side} {setup max hold min} {
+      lassign [worst_path $direction [get_ports $ports] -path_delay $side] slack start end
+      lappend records [list port $interface $check [format %.4f $slack] $start $end]
+    }
+  }
+}
+
 # SWEEP
 # Each step sets every pin of one group to the step's offset, times the group's paths and checks that
 # each pin landed there, then the wires get their computed delays back

@@ -31,7 +31,7 @@ offset-table:
 	$(call offset_session,slow,0,$(OFFSET_BUILD)/table_slow.txt)
 	$(call offset_session,fast,0,$(OFFSET_BUILD)/table_fast.txt)
 	python3 flow/offset_report.py table $(OFFSET_BUILD)/table_slow.txt $(OFFSET_BUILD)/table_fast.txt \
-	  spec/offset_table.rst doc/offset_table.md
+	  spec/offset_table.rst doc/offset_table.md doc/interface_slack.rst
 
 # A session given a SPEF that does not exist must stop and name it, and write no records.
 offset-fault:
