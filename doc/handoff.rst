@@ -181,7 +181,8 @@ The 12 chains hold all 11,506 scan flops, and a full load takes 1,135 cycles, 45
 
 The scan chain check on the final database (``make final-scan-check``, run eco-8) found the same
 lengths. ``make scan-shift`` shifted a pattern through all twelve chains of the final netlist in Icarus
-with the kit's cell models, and every chain returned it with no unknown bit.
+with the kit's cell models, and every chain returned it with no unknown bit. No SRAM saw a write enable at
+any shift edge, so a shift keeps the dictionary and trace contents.
 
 Capture cycles (``test_mode`` high, ``scan_en`` low) are not a mode of the constraints, so the hand-off
 makes no timing claim for them.

@@ -6,9 +6,9 @@ CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # delayed reset of the kit's flop model undriven, so every flop would stay in reset.
 ICARUS := iverilog -g2012 -DFUNCTIONAL
 
-.PHONY: checks scan-shift scan-shift-fault reset-sim reset-sim-fault reset-sim-final reset-sim-final-fault
+.PHONY: checks scan-shift scan-shift-fault scan-shift-hold-fault reset-sim reset-sim-fault reset-sim-final reset-sim-final-fault
 
-checks: scan-shift scan-shift-fault reset-sim reset-sim-fault reset-sim-final reset-sim-final-fault
+checks: scan-shift scan-shift-fault scan-shift-hold-fault reset-sim reset-sim-fault reset-sim-final reset-sim-final-fault
 
 # KIT MODELS
 # The flop models get a 0.1 ns output delay in a copy. With zero delay a flop behind a deeper clock buffer
@@ -63,6 +63,7 @@ define scan_netlist
 	  || { tail -20 $(1)/netlist.log; exit 1; }
 	test -s $(1)/netlist.v
 	python3 checks/scan_shift/chains.py $(SCAN_STITCH_LOG) $(1)/chains.svh
+	python3 checks/scan_shift/macros.py $(1)/netlist.v $(1)/macros.svh
 endef
 
 scan-shift: $(CHECKS_CELLS)
@@ -84,6 +85,24 @@ scan-shift-fault: $(CHECKS_CELLS)
 	grep -Eq '^chain +$(SCAN_FAULT_CHAIN) .*FAIL$$' $(SCAN_FAULT_BUILD)/simulation.log
 	test "$$(grep -Ec '^chain .*FAIL$$' $(SCAN_FAULT_BUILD)/simulation.log)" = 1
 	@echo "the scan shift check failed on chain $(SCAN_FAULT_CHAIN) as it must"
+
+# Trace bank 0's write hold is opened: its gate takes 0 where scan_en came in. The target passes only when
+# the check fails on that macro alone, with every chain passing.
+SCAN_HOLD_FAULT_MACRO := u_core.u_packer.g_bank[0].u_ram.u_macro
+SCAN_HOLD_FAULT_BUILD := $(CHECKS_BUILD)/scan_shift_hold_fault
+
+scan-shift-hold-fault: $(CHECKS_CELLS)
+	$(call scan_netlist,$(SCAN_HOLD_FAULT_BUILD))
+	cd checks/scan_shift && python3 open_hold.py $(abspath $(SCAN_HOLD_FAULT_BUILD))/netlist.v \
+	  '$(SCAN_HOLD_FAULT_MACRO)' $(abspath $(SCAN_HOLD_FAULT_BUILD))/faulty.v
+	$(call icarus_compile,$(SCAN_HOLD_FAULT_BUILD),scan_shift_tb,checks/scan_shift/scan_shift_tb.sv $(SCAN_HOLD_FAULT_BUILD)/faulty.v)
+	$(call icarus_run,$(SCAN_HOLD_FAULT_BUILD),scan_shift_tb,$(SCAN_TIMEOUT))
+	test "$$(cat $(SCAN_HOLD_FAULT_BUILD)/status)" = 1
+	grep -qx 'SCAN SHIFT FAIL' $(SCAN_HOLD_FAULT_BUILD)/simulation.log
+	grep -Fq 'macro $(SCAN_HOLD_FAULT_MACRO)  write edges' $(SCAN_HOLD_FAULT_BUILD)/simulation.log
+	grep -F 'macro $(SCAN_HOLD_FAULT_MACRO)  write edges' $(SCAN_HOLD_FAULT_BUILD)/simulation.log | grep -q 'FAIL$$'
+	test "$$(grep -Ec '(chain|macro) .*FAIL$$' $(SCAN_HOLD_FAULT_BUILD)/simulation.log)" = 1
+	@echo "the scan shift check failed on the opened write hold as it must"
 
 # FOUR-STATE RESET
 RESET_RTL ?= $(sort $(wildcard rtl/*.sv))

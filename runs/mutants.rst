@@ -238,8 +238,15 @@ words that the capture after the reset has written, plus at most word 511 of a s
 than 68 bits left. That word lies in bank 3, since word w of a segment is in bank w mod 4. The signature
 store behaves the same way. The dictionary is different because its drain sends every entry, so the
 ``test_mode`` run checks the write hold there. Catching mutant 105 takes a look at the trace banks' write
-enables during shift. The scan shift simulation of the stitched netlist (``make scan-shift``) could watch
-them, but it does not yet.
+enables during shift, which the bench may not take.
+
+The scan shift simulation of the final netlist (``make scan-shift``) now watches the write enable of all
+nine SRAMs (A_WEN of the trace banks and the signature RAM, B_WEN of the dictionary ways) at every shift
+edge, and fails on any edge where one is high or unknown. On eco-8 it saw no write edge on any macro over
+the 2,470 shift edges of its two patterns. ``make scan-shift-hold-fault`` opens trace bank 0's hold in a
+copy of the netlist, tying the hold gate's scan_en input low as mutant 105 does, and the check then failed
+on that macro alone (1,154 write edges) with every chain passing. This tests the hold on the netlist that
+is handed off. It does not change the mutant's verdict, since the mutant check runs only the RTL bench.
 
 Mutant 108
 ----------
@@ -312,4 +319,4 @@ test_mode     0.4       42
 Not checked: the clock gates' pass-through under scan_en and the reset bypass of the core_clk and rd_clk
 domains have no effect at the ports that the RTL and the stitched netlist share. The first is covered on
 the netlist by the scan shift simulation, and the second by nothing. The write hold of the trace banks and
-the signature store is not checked, as explained under mutant 105.
+the signature store is checked only on the final netlist, by the scan shift simulation (see mutant 105).

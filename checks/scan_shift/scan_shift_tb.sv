@@ -9,6 +9,7 @@ module scan_shift_tb;
   wire [CHAINS-1:0] tail_bit;
 
   `include "chains.svh"
+  `include "macros.svh"
 
   // Each pattern is longer than the longest chain, so every chain is flushed and then compared over at
   // least WINDOW vectors.
@@ -44,6 +45,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_out [VECTORS];
   logic [CHAINS-1:0] head_seen [VECTORS];
   logic [CHAINS-1:0] tail_seen [VECTORS];
+  logic [MACROS-1:0] write_seen [VECTORS];
   logic [31:0]       stream [CHAINS];
 
   function automatic logic [31:0] xorshift(input logic [31:0] x);
@@ -63,6 +65,7 @@ module scan_shift_tb;
     end
     for (int i = 0; i < SHIFT; i++) begin
       n = pattern * SHIFT + i;
+      write_seen[n] = macro_write;
       clock = 1'b1;
       #5;
       for (int k = 0; k < CHAINS; k++) begin
@@ -124,11 +127,26 @@ module scan_shift_tb;
     return 1'b1;
   endfunction
 
+  // WRITE HOLD
+  // Every SRAM's write enable stays low at each shift edge, so that shifting keeps the trace and the
+  // dictionary contents. An unknown enable counts as a write.
+  function automatic int write_count(input int m);
+    int count;
+    count = 0;
+    for (int n = 0; n < VECTORS; n++) begin
+      if (write_seen[n][m] !== 1'b0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // RUN
   initial begin
     int failures;
     int seen [PATTERNS];
     int unknown;
+    int writes;
     bit ends;
     bit pass;
     failures = 0;
@@ -168,12 +186,20 @@ module scan_shift_tb;
                seen[0], seen[1], unknown, ends ? "named" : "wrong", pass ? "PASS" : "FAIL");
     end
 
+    for (int m = 0; m < MACROS; m++) begin
+      writes = write_count(m);
+      if (writes != 0) begin
+        failures++;
+      end
+      $display("macro %0s  write edges in shift %0d  %s", macro_name(m), writes, writes == 0 ? "PASS" : "FAIL");
+    end
+
     if (failures == 0) begin
       $display("SCAN SHIFT PASS");
       $finish;
     end
     $display("SCAN SHIFT FAIL");
-    $fatal(1, "%0d of %0d chains failed", failures, CHAINS);
+    $fatal(1, "%0d of %0d chains and macros failed", failures, CHAINS + MACROS);
   end
 
 endmodule

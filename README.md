@@ -160,7 +160,8 @@ Known weaknesses:
 - The clock step's estimate of a pin whose buffer keeps its size reads a few ps early (way3: +0.002 judged,
   +0.006 routed), and a bypassed branch comes out later than estimated, which needs the third repair.
 - Mutant 105 (a trace bank's write hold under scan_en) survives; no run that must also pass on the scan
-  netlist can show it. Mutant 108 is equivalent, argued in `runs/mutants.rst`.
+  netlist can show it. The scan shift simulation checks that hold on the final netlist instead, for all
+  nine SRAMs. Mutant 108 is equivalent, argued in `runs/mutants.rst`.
 - The parser queue's room rests on the traffic rates with about one word of margin, and fails if rd_clk
   runs faster than about 16 ns.
 - The port table says scan_en acts only while test_mode is high; the RTL and netlist act on it whatever
@@ -205,7 +206,7 @@ command, which is the project's sign-off. `make model` also needs Debian's `rumu
 | `make check-targets` | the targets that sign-off does not measure, on the routed database |
 | `make offset-table`, `offset-sweep` | planned against achieved offsets and the offset sweep, into `doc/` and `spec/` |
 | `make handoff-excerpts` | short excerpts of a sign-off run's reports into `build/handoff/reports` |
-| `make scan-shift`, `reset-sim`, `reset-sim-final` | scan shift simulation of every chain, four-state reset simulation on the RTL and on the final netlist |
+| `make scan-shift`, `reset-sim`, `reset-sim-final` | scan shift simulation of every chain with the SRAMs' write hold, four-state reset simulation on the RTL and on the final netlist |
 | `make place-groups` | worst placed path of each timing group |
 | `make bench` | all bench runs in Verilator |
 | `make model-test` | reference model tests |
@@ -215,7 +216,7 @@ command, which is the project's sign-off. `make model` also needs Debian's `rumu
 The test command that CI runs is `make ci`: the reference model tests, `signoff run signoff/trc_chip.toml
 --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and the early
 sign-off on the placed database. The own checks with a fault target (`place-check-fault`,
-`scan-check-fault`, `check-targets-fault`, `scan-shift-fault`, `reset-sim-fault`, `reset-sim-final-fault`,
-`gds-check-fault`) pass only when the check fails on a planted fault.
+`scan-check-fault`, `check-targets-fault`, `scan-shift-fault`, `scan-shift-hold-fault`, `reset-sim-fault`,
+`reset-sim-final-fault`, `gds-check-fault`) pass only when the check fails on a planted fault.
 
 `build/` holds every result and is not part of the repository.
