@@ -1,7 +1,8 @@
 # WHOLE SIGN-OFF
 # Rebuilds the chip to GDS, runs every check of the sign-off command in both modes and the project's own
 # checks, and fails if any of them fails. Each runs even when an earlier one failed, so that one run
-# gives every result.
+# gives every result. The run records its main figures in runs/signoff.csv, which is committed when they
+# move.
 SIGNOFF_OUT := build/signoff/trc_chip
 FINAL_DATABASE := $(FLOW_BUILD)/final.odb
 
@@ -12,7 +13,7 @@ OWN_CHECKS := check-targets check-targets-fault final-floorplan-check final-scan
 
 signoff: $(FLOW_BUILD)/final.gds
 	@status=0; \
-	signoff run signoff/trc_chip.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/trc_chip.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
