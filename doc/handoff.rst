@@ -48,8 +48,8 @@ OpenROAD four times on ``flow/handoff.tcl``, one session for each value of ``HAN
 ========= ==================================================================================
 Session   Writes
 ========= ==================================================================================
-physical  trc_chip.lef, trc_chip.v, trc_chip_lvs.v and trc_chip_pads.csv
-slow      trc_chip_func.sdc and trc_chip_slow.lib, from the slow SPEF
+physical  trc_chip.lef, trc_chip.v, trc_chip_lvs.v, trc_chip_pads.csv and trc_chip_func.sdc
+slow      trc_chip_slow.lib, from the slow SPEF
 fast      trc_chip_fast.lib, from the fast SPEF
 shift     trc_chip_shift.sdc
 ========= ==================================================================================
@@ -60,6 +60,14 @@ session as well, because a second ``read_sdc`` adds to the first instead of repl
 as the timer resolved them, so the crossing bounds list their registers one by one and each file is
 several megabytes. After the four sessions, make copies the GDS and the two SPEF files, writes the
 ``README`` and last the checksum list.
+
+The timing models are written from the constraints of mode ``func`` without their driving cell on the
+inputs (``sg13g2_buf_8``), since ``write_timing_model`` would count that cell into every arc, the clock
+pads' arcs included, and the user's own board driver takes its place. Each model's arcs therefore start
+at the pad pin with the input slew that the table is read at. On the fast model this took the
+clock-to-output arcs of the readout 60 ps lower at the smallest slew than a model written with the driving
+cell, and moved the probe inputs' setup and hold arcs by about 10 ps. The signed-off constraints in
+``trc_chip_func.sdc`` keep the driving cell.
 
 The SPEF files are the flow's own extraction of the final routes, written by the post-route repair stage.
 They follow sign-off's extraction: the kit's extraction rules, capacitance scaled by 1.12 at the slow

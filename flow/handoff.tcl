@@ -126,24 +126,33 @@ if {$view eq "physical"} {
   }
   close $pad_list
   puts "Pad list: [llength $rows] pads in $slot_count slots"
-  exit
 }
 
 # CONSTRAINTS
 # One mode a session, since a second read_sdc adds to the first.
 set ::clock_tree_built 1
-if {$view eq "shift"} {
-  set ::env(TRC_MODE) shift
+if {$view in {physical shift}} {
+  set ::env(TRC_MODE) [expr {$view eq "shift" ? "shift" : "func"}]
   read_sdc constraints/trc_chip.sdc
-  write_sdc -no_timestamp $handoff/trc_chip_shift.sdc
+  write_sdc -no_timestamp $handoff/trc_chip_$::env(TRC_MODE).sdc
   exit
-}
-set ::env(TRC_MODE) func
-read_sdc constraints/trc_chip.sdc
-if {$view eq "slow"} {
-  write_sdc -no_timestamp $handoff/trc_chip_func.sdc
 }
 
 # TIMING MODEL
+# The model is timed without the constraints' driving cell on the inputs. write_timing_model counts that
+# cell into every arc, the clock pads' arcs too, and the user's own board driver takes its place.
+set constraints [open constraints/trc_chip.sdc]
+set text [read $constraints]
+close $constraints
+if {[regsub -all -line {^set_driving_cell .*$} $text "" text] != 1} {
+  error "constraints/trc_chip.sdc does not hold exactly one set_driving_cell line"
+}
+set work [file rootname $handoff]_work
+file mkdir $work
+set model_constraints [open $work/model_$corner.sdc w]
+puts $model_constraints $text
+close $model_constraints
+set ::env(TRC_MODE) func
+read_sdc $work/model_$corner.sdc
 read_spef $flow_build/eco/final.spef.$corner
 write_timing_model -library_name trc_chip_$corner $handoff/trc_chip_$corner.lib
