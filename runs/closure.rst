@@ -627,3 +627,38 @@ The placement of the units on the final database is drawn in ``doc/images/units_
 unit-picture``, drawn on eco-5 and not drawn again on eco-8, whose repairs only removed tie cells and added buffers): the drain path's
 952 cells, buffers now among them, sit in the store column's channels and beside the packer's registers,
 as on route-3 (``doc/images/units_route3.png``).
+
+The two late dictionary read pins
+=================================
+
+We read eco-8's clock branches above the eight dictionary clock pins in a scratch OpenROAD session on
+``build/flow/final.odb`` with its extracted parasitics (both corners loaded, as the repairs load them), and
+the routed wire of ``clknet_3_1_0`` from ``build/flow/final.def``. Offsets are against the core_clk
+register mean, slow / fast, in ns:
+
+=================== ======================== ========================= ====================
+Point               way0 and way2            way1 and way3             Note
+=================== ======================== ========================= ====================
+tap driver output   -0.345 / -0.169          -0.332 / -0.157           ``clkbuf_3_0_0``, ``clkbuf_3_1_0``
+pin buffer input    -0.290 / -0.120          -0.240 / -0.084           A_CLK and B_CLK alike
+A_CLK               -0.128 to -0.125 /       -0.054 / +0.002 (way1)    window -0.30 to 0.00
+                    -0.045 to -0.044         -0.041 / +0.006 (way3)
+B_CLK               -0.128 / -0.045 (way0)   -0.056 / +0.002           window -0.25 to +0.05
+=================== ======================== ========================= ====================
+
+All four clock pins of way1 and way3 take their pin buffers from ``clknet_3_1_0``. Its driver sits at (1526,
+966) um, north of way1, and the pin buffers sit in the lookup channel south of it, at y = 626 to 694 um. The
+router does not take the branch across the macro. It leaves the driver east on Metal3, runs down Metal2 at x =
+1792.8 um past way1's east end and comes back west on Metal3 at y = 709 um. That is about 830 um of wire where
+the straight distance is about 330 um, and the branch arrives 92 ps after its driver at slow and 73 ps at
+fast. The B_CLK pins' plan lies 50 ps later than A_CLK's, but on one net both land at the same arrival, so
+B_CLK meets its window and A_CLK misses its own by 2 and 6 ps at the fast corner.
+
+The pin buffer sizes cannot make up those picoseconds, and the five repairs tried every size. Moving the
+two A_CLK pin buffers' inputs onto the net one level up, ``clknet_2_0_0``, read -0.423 / -0.211 ns in the
+same session with no wire for the new connections. Its driver also lies north of the macros, so the new
+branch would take a detour of the same kind, which on ``clknet_3_1_0`` costs about 0.1 ns. That estimate
+puts the pins inside their window, but it was not routed, and in eco-5 two retaps judged before their wires
+came out 0.15 ns later than judged. The next step is therefore a routed trial of a branch of their own
+from ``clknet_2_0_0`` to the channel, judged on its extracted wire, with core_clk skew watched: it stands
+at 0.566 ns against 0.6, and a new load on ``clknet_2_0_0`` delays a quarter of the register tree.
