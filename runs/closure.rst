@@ -654,7 +654,7 @@ the straight distance is about 330 um, and the branch arrives 92 ps after its dr
 fast. The B_CLK pins' plan lies 50 ps later than A_CLK's, but on one net both land at the same arrival, so
 B_CLK meets its window and A_CLK misses its own by 2 and 6 ps at the fast corner.
 
-The pin buffer sizes cannot make up those picoseconds, and the five repairs tried every size. Moving the
+The later repairs tried every pin buffer size, and none made up those picoseconds. Moving the
 two A_CLK pin buffers' inputs onto the net one level up, ``clknet_2_0_0``, read -0.423 / -0.211 ns in the
 same session with no wire for the new connections. Its driver also lies north of the macros, so the new
 branch would take a detour of the same kind, which on ``clknet_3_1_0`` costs about 0.1 ns. That estimate
