@@ -662,3 +662,35 @@ puts the pins inside their window, but it was not routed, and in eco-5 two retap
 came out 0.15 ns later than judged. The next step is therefore a routed trial of a branch of their own
 from ``clknet_2_0_0`` to the channel, judged on its extracted wire, with core_clk skew watched: it stands
 at 0.566 ns against 0.6, and a new load on ``clknet_2_0_0`` delays a quarter of the register tree.
+
+A routed trial, run eco-9, made that step on eco-8 with a scratch copy of ``flow/eco.tcl`` as a fourth
+repair (build folder ``build/flow_p6``, 6 threads). One ``sg13g2_buf_16`` beside ``clkbuf_2_0_0`` drives
+the A_CLK pin buffers of way1 and way3 on a new net. The step read -0.336 / -0.173 ns before routing, the
+repair added three guard buffers, and round 1 routed 1,710 nets clean. Our target check on the result
+passed every target:
+
+====================== ========================== ==========================
+Figure                 eco-8                      eco-9 (trial)
+====================== ========================== ==========================
+dict_read, slow        -0.128 to -0.041 ns        -0.120 to -0.058 ns
+dict_read, fast        -0.045 to +0.006 ns        -0.043 to -0.007 ns
+dict_write, fast       -0.045 to +0.008 ns        -0.044 to +0.010 ns
+core_clk skew, fast    0.275 ns                   0.267 ns
+core_clk skew, slow    0.566 ns                   0.566 ns
+utilization            52.49%                     52.47%
+====================== ========================== ==========================
+
+No sign-off run was made on eco-9, and the step is not yet in the make flow, so eco-8 stays the final
+database.
+
+Clean checkout
+==============
+
+We cloned main at ``0821dac`` into a fresh folder without a build folder and ran ``make signoff`` (6
+flow threads). Every stage's database came out byte-identical to the stage-by-stage build of eco-8,
+``final.odb`` included (sha256 ``7d9f915b...``); the GDS differs in its stream time stamps. The make was
+stopped when its sign-off run started, the checkout pulled to ``ea373b0`` (no flow input changed) and
+``make signoff`` run again: ``SIGNOFF PASS trc_chip: 29 passed`` with ``--record``, ``runs/signoff.csv``
+unchanged, every own check passing but ``check-targets`` (the two dict_read pins). The release run on the
+same build ended ``SIGNOFF PASS trc_chip: 30 passed``. Flow from empty to ``final.gds`` took 3 h 15 min,
+the whole sign-off run 52 min and the release run 31 min.

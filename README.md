@@ -119,6 +119,27 @@ channel, which the later repairs leave out because two retaps in eco-5 came out 
 judged (`runs/closure.rst`, section "The two late dictionary read pins"). The offset sweep
 (`spec/offset_sweep.rst`) puts both pins about 0.1 ns inside their timing windows.
 
+### Clean checkout
+
+We cloned main at `0821dac` into a fresh folder with no build folder and ran `make signoff` with 6 flow
+threads. Every stage came out byte-identical to the stage-by-stage build of eco-8, from `synth.v` through
+`final.odb` (sha256 compared at each stage; the GDS differs only in its stream time stamps). The make was
+stopped as its sign-off run started, the checkout was pulled to `ea373b0`, which changes no input of the
+flow, and `make signoff` ran again on the same build:
+
+- The whole sign-off run with `--record` ended `SIGNOFF PASS trc_chip: 29 passed` (record is written, not
+  compared, in a recording run), and `runs/signoff.csv` came out unchanged.
+- The own checks passed, fault targets included, except `check-targets`, which fails on the two
+  dict_read pins in `signoff/pending`, so the make exited with an error.
+- The release run on the same checkout and build, `signoff run --release`, ended `SIGNOFF PASS trc_chip:
+  30 passed`.
+
+A routed trial on eco-8 (run eco-9, scratch script, not in make) gave way1 and way3 A_CLK a branch of their
+own from `clknet_2_0_0`, one `sg13g2_buf_16` beside its driver. It routed clean in one round, and our
+target check passed every target on it: dict_read -0.120 to -0.058 ns at slow and -0.043 to -0.007 ns at
+fast, core_clk skew 0.566 / 0.267 ns, hold cells 0.88%, utilization 52.47%. Its sign-off run was not
+made. Putting this step into the post-route repair is the next change.
+
 ### Sign-off
 
 `make signoff` ran `signoff run signoff/trc_chip.toml` on the final database and GDS (folder
