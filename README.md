@@ -60,22 +60,23 @@ with an empty build folder. Release 1.0 (tag `v1.0`, run eco-5) was not signed o
 `doc/release-notes.rst`. The one open target of our own, the two dict_read pins, stands in
 `signoff/pending` and below with its best figure.
 
-`make handoff` and `make handoff-excerpts` wrote the views from the final database (run eco-8, database
-sha256 `7d9f915b...3ab5`) at commit `4317ee2`. `doc/handoff.rst` describes each view and how it is made,
-and `doc/signoff` holds the short excerpts of the whole run's reports.
+`make handoff` wrote the views from the final database (run eco-8, database sha256 `7d9f915b...3ab5`)
+at commit `ea373b0`, on the clean checkout's build, with the timing models written without the input
+driving cell. `doc/handoff.rst` describes each view and how it is made, and `doc/signoff` holds the short
+excerpts of the whole run's reports made on this machine's build at `4317ee2`.
 
 | View | Contents | sha256 |
 |---|---|---|
-| `trc_chip.gds` | filled, sealed layout | `e957f0d277f54fb31fedba7609ef9e457c3d352d3fcc639252f6cf2fee0e871b` |
+| `trc_chip.gds` | filled, sealed layout | `7af844e93656388f495f0146fe3070c6a818a8254dec2e837629bc06170e411f` |
 | `trc_chip.v` | netlist for simulation, without fill, diodes and bond pads | `54ad4a5d502d5263e998f76d0c81c3eb78fe0823b1d423fd104401c80d834937` |
 | `trc_chip_lvs.v` | netlist of every cell with supply pins, for LVS | `e20ec4d521edce2b7b5a75d96bd4d5e2d5a581c84cadbaf19746ddcc760190fa` |
 | `trc_chip_func.sdc` | constraints of mode func as signed off | `68ba3a4ffbcc53c1cf4d23cdd582053bde6d8aaa622158533075640a34f080f0` |
 | `trc_chip_shift.sdc` | constraints of mode shift as signed off | `09256bfd61269fb5fa57639c458dfc79934159952c52e9622b419423d8bcfb6c` |
-| `trc_chip_slow.spef` | parasitics, slow corner | `07537f7e0e1860793c857594c7ba5273284212894425f4f6496570a6c1c3b801` |
-| `trc_chip_fast.spef` | parasitics, fast corner | `6a5475e477b8b2a0063ada570d9b2ded80f25e2f7218dca3986b85cb684ebbc6` |
+| `trc_chip_slow.spef` | parasitics, slow corner | `113630aad19016fa889740f8d6fa9d796239f365ccdb8acad12e8c2a7ad2bf8f` |
+| `trc_chip_fast.spef` | parasitics, fast corner | `839eb1ce7e093eed18037f8af9b62ce85faca2e5ab7fa707e455296ea51d97b1` |
 | `trc_chip.lef` | abstract LEF | `4b14e6b5b05b9c090bc7b0af4a8bbb2dd30f35a2729b9fe99e295a542f13a74a` |
-| `trc_chip_slow.lib` | timing model, slow corner, mode func | `ddd53a8ab87c693acc3683b3a780578067b2d3c168b3053b923bf51280b028d2` |
-| `trc_chip_fast.lib` | timing model, fast corner, mode func | `a47f26fadebbd6ce920c6c9173fceeba1e931090a9a7126acd8a7f969e5b59a2` |
+| `trc_chip_slow.lib` | timing model, slow corner, mode func | `f68a2fa9dff0146d93a78cef875dd6125f7df23a28f89b5956002a137a639baa` |
+| `trc_chip_fast.lib` | timing model, fast corner, mode func | `417b12922d6e0b592a693b58cfed5351f375b183a260a1b915251b3115aef009` |
 | `trc_chip_pads.csv` | pad list: name, edge, slot, bond-pad centre | `ef8beb695fbb41c6fff2ef51ac9d36410487824896ff6efd8fd928e882d1dcff` |
 
 ### Figures of the final database
