@@ -92,8 +92,9 @@ $(FLOW_BUILD)/antenna.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_
 # count stops the run. The second repair shares tie cells and sets the macro clock pins that the first
 # left outside their windows, by pin buffer size or by the tap net alone, on the first one's routed wires.
 # Its new clock branches come out later than it estimates them, so a third repair mends the hold that
-# they cost (one path of 1 ps on eco-7).
-ECO_PASSES ?= 1 2 3
+# they cost (one path of 1 ps on eco-7). The fourth gives two dictionary read pins a clock branch of their
+# own (flow/eco.tcl, DICTIONARY READ BRANCH).
+ECO_PASSES ?= 1 2 3 4
 ECO_ROUNDS := 1 2 3 4 5
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/antenna.odb flow/eco.tcl flow/eco_route.tcl flow/eco_pick.py flow/extract.tcl flow/eco_report.tcl flow/picture.py $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
