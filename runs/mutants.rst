@@ -248,6 +248,34 @@ copy of the netlist, tying the hold gate's scan_en input low as mutant 105 does,
 on that macro alone (1,154 write edges) with every chain passing. This tests the hold on the netlist that
 is handed off. It does not change the mutant's verdict, since the mutant check runs only the RTL bench.
 
+A bench check at the macros, tried and not kept
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification holds SRAM writes off while scan_en is high (specification, Scan and test). We tried a
+checker in a scratch copy of the bench, bound to the two kit macro types, that fails the run on any write
+edge of a selected port while the bench drives scan_en high, and that counts the writes the hold stopped, so
+that ``test_mode`` cannot pass without exercising it. The macro types are the same in the RTL and in both
+netlists, so one check served all of them. With it, the mutation check (``signoff run --only
+bench,coverage,mutants``, folder ``build/signoff/bench_monitor``, on ``7b40fd1`` with the scratch bench)
+caught mutant 105 in ``test_mode``::
+
+   105,control,caught,"test=test_mode,read_period_ns=8.8","rtl/trc_sram_1p_512x64.sv:16: '~scan_en' stuck
+   at 1 in 'write_enable & ~scan_en', in the logic of u_core.u_packer.g_bank[0].u_ram.write_active"
+   BENCH FAIL 1788.3 ns [SRAM writes held in scan shift] trc_chip_tb.dut.u_core.u_packer.g_bank[0].u_ram.
+   u_macro.u_write_hold: SRAM write at a clock edge with scan_en high
+
+The control draw rose from 18 to 19 of 20, with 108 the only survivor, and the gate-level check passed 24 of
+24 items on eco-8 with the same bench. The sign-off command's design check rejects it, since the bench may
+not reach inside the design::
+
+   FAIL  design       13 of 14 items passed, 2 s
+           fail bench/inside: 2 places where the bench reaches inside the design: tb/trc_chip_tb.sv:45
+           bind RM_IHPSG13_1P_512x64_c2_bm_bist, tb/trc_chip_tb.sv:52 bind RM_IHPSG13_2P_512x32_c2_bm_bist
+
+The checker is therefore not in the bench, and mutant 105 survives. The command lets a macro's own model
+read variables in a package of the bench (``[[macro]]`` model), so the same check could live in a model of
+each kit SRAM. That needs a memory model of our own in place of the kit's and has not been written.
+
 Mutant 108
 ----------
 
