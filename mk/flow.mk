@@ -94,6 +94,8 @@ $(FLOW_BUILD)/antenna.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_
 # Its new clock branches come out later than it estimates them, so a third repair mends the hold that
 # they cost (one path of 1 ps on eco-7). The fourth gives two dictionary read pins a clock branch of their
 # own (flow/eco.tcl, DICTIONARY READ BRANCH).
+# A round compares its unrouted nets with those of the pass's rounds before, so each pass starts without
+# the lists of earlier passes and runs.
 ECO_PASSES ?= 1 2 3 4
 ECO_ROUNDS := 1 2 3 4 5
 
@@ -102,7 +104,7 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/antenna.odb flow/eco.tcl flow/eco_route.t
 	EXTRACT_STAGE=antenna $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/extract.log flow/extract.tcl
 	start=antenna; \
 	for pass in $(ECO_PASSES); do \
-	  rm -f $(FLOW_BUILD)/eco/route_*.odb $(FLOW_BUILD)/eco/violations_*; \
+	  rm -f $(FLOW_BUILD)/eco/route_*.odb $(FLOW_BUILD)/eco/violations_* $(FLOW_BUILD)/eco/open*.nets; \
 	  ECO_START=$$start $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/eco_$$pass.log flow/eco.tcl || exit 1; \
 	  for round in $(ECO_ROUNDS); do \
 	    ECO_ROUND=$$round $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/eco_$${pass}_route_$$round.log flow/eco_route.tcl || exit 1; \
