@@ -4,17 +4,17 @@ Planned against achieved offsets (ns), from `build/flow/final.odb` with `build/f
 
 | Group | Pin | Plan | Slow | Fast | 150 ps window | Verdict |
 |---|---|---|---|---|---|---|
-| dict_read | all | -0.15 | -0.128 to -0.041 | -0.045 to +0.006 | -0.30 to +0.00 | missed at fast |
-| dict_write | all | -0.10 | -0.128 to -0.047 | -0.045 to +0.008 | -0.25 to +0.05 | met |
+| dict_read | all | -0.15 | -0.120 to -0.059 | -0.043 to -0.007 | -0.30 to +0.00 | met |
+| dict_write | all | -0.10 | -0.122 to -0.040 | -0.043 to +0.010 | -0.25 to +0.05 | met |
 | store | all | -0.15 | -0.226 to -0.151 | -0.108 to -0.074 | -0.30 to +0.00 | met |
-| dict_read | way0 A_CLK | -0.15 | -0.128 | -0.045 | -0.30 to +0.00 | met |
-| dict_read | way1 A_CLK | -0.15 | -0.054 | +0.002 | -0.30 to +0.00 | missed at fast |
-| dict_read | way2 A_CLK | -0.15 | -0.125 | -0.044 | -0.30 to +0.00 | met |
-| dict_read | way3 A_CLK | -0.15 | -0.041 | +0.006 | -0.30 to +0.00 | missed at fast |
-| dict_write | way0 B_CLK | -0.10 | -0.128 | -0.045 | -0.25 to +0.05 | met |
-| dict_write | way1 B_CLK | -0.10 | -0.056 | +0.002 | -0.25 to +0.05 | met |
-| dict_write | way2 B_CLK | -0.10 | -0.047 | +0.008 | -0.25 to +0.05 | met |
-| dict_write | way3 B_CLK | -0.10 | -0.056 | +0.002 | -0.25 to +0.05 | met |
+| dict_read | way0 A_CLK | -0.15 | -0.120 | -0.043 | -0.30 to +0.00 | met |
+| dict_read | way1 A_CLK | -0.15 | -0.069 | -0.009 | -0.30 to +0.00 | met |
+| dict_read | way2 A_CLK | -0.15 | -0.119 | -0.042 | -0.30 to +0.00 | met |
+| dict_read | way3 A_CLK | -0.15 | -0.059 | -0.007 | -0.30 to +0.00 | met |
+| dict_write | way0 B_CLK | -0.10 | -0.122 | -0.043 | -0.25 to +0.05 | met |
+| dict_write | way1 B_CLK | -0.10 | -0.065 | -0.007 | -0.25 to +0.05 | met |
+| dict_write | way2 B_CLK | -0.10 | -0.040 | +0.010 | -0.25 to +0.05 | met |
+| dict_write | way3 B_CLK | -0.10 | -0.064 | -0.006 | -0.25 to +0.05 | met |
 | store | bank0 A_CLK | -0.15 | -0.226 | -0.108 | -0.30 to +0.00 | met |
 | store | bank1 A_CLK | -0.15 | -0.151 | -0.079 | -0.30 to +0.00 | met |
 | store | bank2 A_CLK | -0.15 | -0.187 | -0.074 | -0.30 to +0.00 | met |
