@@ -7,8 +7,9 @@ Suni-TRC is a trace capture die in IHP SG13G2 with its own pad ring, implemented
 views below. The ports, registers and functional behaviour are in :doc:`interface`, and the derivation of
 the budgets and the floorplan is in the specification's Timing and floorplan section.
 
-Every figure here names the run or database that gave it. The final database is run eco-8, and its
-whole sign-off run (``make signoff``, ``SIGNOFF PASS``) is the one that the figures quote.
+Every figure here names the run or database that gave it. The final database is run eco-9, and its
+whole sign-off run (``make signoff`` on a clean checkout, ``SIGNOFF PASS``) is the one that the figures
+quote.
 
 .. contents::
    :local:
@@ -136,14 +137,14 @@ three clocks at 25 MHz from one tester clock, in phase. Both modes keep the same
 crossings, because the scan flops time their functional inputs in every mode. There are no generated or
 divided clocks.
 
-On the final database (run eco-8, ``make check-targets``) the core_clk registers see 2.930 ns of
-insertion from the pad at the slow corner and 1.285 ns at the fast one. The registers of each clock
+On the final database (run eco-9, ``make check-targets``) the core_clk registers see 2.930 ns of
+insertion from the pad at the slow corner and 1.277 ns at the fast one. The registers of each clock
 spread as follows:
 
 ========== ========= ========= =======
 Clock      Slow      Fast      Limit
 ========== ========= ========= =======
-core_clk   0.566 ns  0.275 ns  0.6 ns
+core_clk   0.566 ns  0.267 ns  0.6 ns
 probe_clk  0.248 ns  0.104 ns  0.5 ns
 rd_clk     0.336 ns  0.180 ns  0.5 ns
 ========== ========= ========= =======
@@ -187,7 +188,7 @@ The lengths were first read from the second pass's routed database (run route-3)
 ``flow/check_scan.tcl``, which follows each chain back from its output mux to its ``probe_data`` pad.
 The 12 chains hold all 11,506 scan flops, and a full load takes 1,135 cycles, 45.4 us at 40 ns.
 
-The scan chain check on the final database (``make final-scan-check``, run eco-8) found the same
+The scan chain check on the final database (``make final-scan-check``, run eco-9) found the same
 lengths. ``make scan-shift`` shifted a pattern through all twelve chains of the final netlist in Icarus
 with the kit's cell models, and every chain returned it with no unknown bit. No SRAM saw a write enable at
 any shift edge, so a shift keeps the dictionary and trace contents.
@@ -230,7 +231,7 @@ puts delay cells in front of an output pad wherever the fast corner needs them t
 The probe inputs' hold is met by delay cells at the input registers, against probe_clk's insertion.
 
 The slack against these windows, in mode ``func``, is below, written by ``make offset-table`` from the
-final database (run eco-8) with its extracted parasitics. It follows sign-off's extraction and corner
+final database (run eco-9) with its extracted parasitics. It follows sign-off's extraction and corner
 scaling, and sign-off's slack check on the same database passed these ports with the rest.
 
 .. include:: interface_slack.rst
@@ -254,13 +255,13 @@ TopMetal2 pin shapes. It leaves out the pads' own current, and IOVDD and IOVSS a
 they feed no logic cell or macro. The limit is 3% on each rail. Since the chip is one level, the whole
 limit belongs to it and the package's drop is on top.
 
-The whole sign-off run on the final database (run eco-8) gave these figures:
+The whole sign-off run on the final database (run eco-9) gave these figures:
 
 ===================== ========== ====================================================
 Figure                Value      Split
 ===================== ========== ====================================================
-Total power           61.87 mW   internal 30.58, switching 31.27, leakage 0.03 mW
-By group of cells                clock 24.19, pads 19.61, sequential 8.12,
+Total power           61.93 mW   internal 30.59, switching 31.30, leakage 0.03 mW
+By group of cells                clock 24.24, pads 19.61, sequential 8.12,
                                  combinational 8.00, macros 1.96 mW
 Static drop on VDD    4.84 mV    0.40% of 1.2 V
 Static drop on VSS    4.21 mV    0.35%
@@ -283,15 +284,16 @@ store       A_CLK of the four trace banks and the signature   -0.15 ns
             RAM
 =========== ================================================= ========
 
-On the final database (run eco-8, ``make offset-table``) the groups landed as below, in ns. Eleven of the
-thirteen pins lie within their window. way1 and way3 A_CLK miss at the fast corner by 2 and 6 ps. The
-offset sweep in the specification's Timing section puts both about 0.1 ns inside their timing windows.
+On the final database (run eco-9, ``make offset-table``) the groups landed as below, in ns. All thirteen
+pins lie within their window at both corners. way1 and way3 A_CLK, which have a clock branch of their own
+from the fourth post-route repair, are the closest, 9 and 7 ps inside it at the fast corner. The offset
+sweep in the specification's Timing section puts every pin inside its timing window.
 
 =========== ======== ==================== ====================
 Group       Plan     Slow                 Fast
 =========== ======== ==================== ====================
-dict_read   -0.15    -0.128 to -0.041     -0.045 to +0.006
-dict_write  -0.10    -0.128 to -0.047     -0.045 to +0.008
+dict_read   -0.15    -0.120 to -0.059     -0.043 to -0.007
+dict_write  -0.10    -0.122 to -0.040     -0.043 to +0.010
 store       -0.15    -0.226 to -0.151     -0.108 to -0.074
 =========== ======== ==================== ====================
 
@@ -302,19 +304,11 @@ Every check that sign-off runs and that does not pass stands in ``signoff/pendin
 reason, and every target of our own in the same file under its own key. The hand-off carries the
 pending list of the final run as it stands.
 
-The whole sign-off run on the final database (``make signoff``, run eco-8, folder
-``build/signoff/trc_chip``) ended ``SIGNOFF PASS``: 30 checks passed, and frozen, rebuilt, levels and
-faults had nothing to judge. The pending list holds one row, a target of our own that sign-off does not
-measure:
-
-===================================== ===============================================================
-Row                                   Figure
-===================================== ===============================================================
-``check_targets``                     way1 and way3 A_CLK at +0.002 and +0.006 ns at the fast corner,
-                                      against a window that ends at 0.00
-===================================== ===============================================================
- ``doc/signoff`` holds the short
-excerpts of the run's reports that ``reports/`` carries in full.
+The whole sign-off run on the final database (``make signoff`` on a clean checkout, run eco-9, folder
+``build/signoff/trc_chip``) ended ``SIGNOFF PASS trc_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and the release run (``signoff run --release``, folder
+``build/signoff/release``) ended ``SIGNOFF PASS trc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults``. Our own checks in the same ``make signoff`` passed,
+the target check among them. The pending list is empty. ``doc/signoff`` holds the short excerpts of the
+whole run's reports that ``reports/`` carries in full.
 
 Sign-off accepts some conditions by a written reason in ``signoff/trc_chip.toml``, and these are not
 failures:
@@ -345,19 +339,19 @@ Known weaknesses
 - The timing models are written in mode ``func`` only. A user of ``shift`` times with the netlist, the
   SPEF and ``trc_chip_shift.sdc``.
 - The macro clock branches spread across their pins once routed, far more than the tree stage estimated.
-  The post-route repairs set them again on the routed wires, and two pins of the final database miss
-  their offset window at the fast corner by 2 and 6 ps.
+  The post-route repairs set them again on the routed wires. The final database took four repairs: the
+  third mends 1 ps of hold that the second one's bypassed clock branch cost, and the fourth gives way1 and
+  way3 A_CLK a branch of their own, since their tree net's route ran round way1.
 - The post-route repair routes in rounds that end clean, but each round routes every net on a macro pin
-  again (DRT-1010). The final database took three repairs, the last one to mend 1 ps of hold that the
-  second one's bypassed clock branch cost.
+  again (DRT-1010).
 - core_clk skew at the slow corner is 0.566 ns against 0.6.
-- ``make signoff`` was not run on a clean checkout; the final database was built stage by stage here.
 - The cell count is 54% above the first estimate (specification, Size).
 - In one of four trial runs on the second pass's database, the fast session stopped after
   ``write_timing_model`` had written a complete file, with ``invalid command name "f/trc_chip_fast.lib"``.
   The file equalled those of the three runs that ended cleanly, and the error did not come back. make stops
   on it, so a repeat of ``make handoff`` is the remedy.
 
-Mutant 105 (a trace bank's write hold under ``scan_en``) survives the bench, since no run that must also
-pass on the scan netlist can show it, and the parser queue's room rests on the traffic rates with about
-one word of margin (``runs/mutants.rst``).
+Mutant 105 (a trace bank's write hold under ``scan_en``) survives the bench. A checker bound to the SRAMs
+caught it in a scratch copy of the bench, but sign-off's design check forbids a bench that reaches inside
+the design, so the scan shift simulation checks that hold on the final netlist instead. The parser
+queue's room rests on the traffic rates with about one word of margin (``runs/mutants.rst``).

@@ -2,6 +2,59 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 hands off run eco-9 of Suni-TRC, the first database on which sign-off passes and every target
+of our own is met. It is the commit of main tagged ``v1.2``. ``make signoff`` on a clean checkout ended
+``SIGNOFF PASS trc_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, our own checks passing with it, and the release run (``signoff run --release``) on the
+same build ended ``SIGNOFF PASS trc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults``. A second clean checkout built the same database, byte for byte,
+from an empty build folder. Nothing is open in ``signoff/pending``.
+
+What changed since 1.1:
+
+- A fourth post-route repair gives the A_CLK pin buffers of way1 and way3 a clock branch of their own
+  from ``clknet_2_0_0``. Their tree net's route ran about 830 um round way1, and the two pins missed
+  their offset window at the fast corner by 2 and 6 ps. All thirteen macro clock pins now meet it.
+- Each post-route repair pass deletes the unrouted net lists of earlier passes and runs, so that a rerun
+  in a used build folder does not stop on a stale list.
+- The timing models are written from a copy of the constraints without the input driving cell, which
+  ``write_timing_model`` counted into every arc (the readout's clock-to-output read 60 ps lower on the
+  fast model once it was left out).
+- ``make signoff`` records the run's figures in ``runs/signoff.csv``, and the scan shift simulation
+  checks the write enables of all nine SRAMs.
+
+Results of run eco-9, from the whole sign-off run of ``make signoff`` and ``make check-targets``:
+
+====================================== =================================================
+Figure                                 Value
+====================================== =================================================
+Sign-off                               SIGNOFF PASS, 29 checks (recording run)
+Setup, func, slow / fast               +0.262 / +4.132 ns
+Hold, func, slow / fast                +0.058 / +0.033 ns
+Setup, shift, slow / fast              +2.578 / +6.354 ns
+Hold, shift, slow / fast               +0.110 / +0.045 ns
+core_clk insertion, slow / fast        2.930 / 1.277 ns
+Skew core_clk, probe_clk, rd_clk, slow 0.566, 0.248, 0.336 ns
+Skew core_clk, probe_clk, rd_clk, fast 0.267, 0.104, 0.180 ns
+Offsets within 150 ps of plan          13 of 13 pins
+Utilization                            52.49% with antenna diodes, 52.47% without
+Power on the sustained workload        61.93 mW at typical
+Static drop, VDD / VSS                 0.40% (4.84 mV) / 0.35% (4.21 mV)
+DRC, main rules and density            no violation; Pad.fR markers of the kit's pads not counted
+LVS                                    25 of 25 items pass
+====================================== =================================================
+
+The offsets of each group, slow and fast, are in ``doc/offset_table.md``: dict_read -0.120 to -0.059
+and -0.043 to -0.007 ns, dict_write -0.122 to -0.040 and -0.043 to +0.010 ns, store -0.226 to -0.151 and
+-0.108 to -0.074 ns.
+
+The hand-off views are those of release 1.1, written again from eco-9 by ``make handoff`` on the clean
+checkout's build, with their checksums in the README.
+
+What is open in 1.2: no check and no target. The known weaknesses stand in the README and the hand-off
+note, among them mutant 105, which survives the bench.
+
 Release 1.1
 ===========
 

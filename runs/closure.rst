@@ -583,12 +583,10 @@ Results
 Unchecked or open
 =================
 
-- way1 and way3 A_CLK miss their offset window at the fast corner on eco-8 (+0.002 and +0.006 ns against
-  a window that ends at 0.00). Five repairs have set the macro clock pins (eco-2, eco-4, eco-5, eco-7,
-  eco-8); the next step for these two is a tap one level higher, judged after every other change on the
-  same net. They stay in ``signoff/pending``.
-- ``make signoff`` was run on the database built here stage by stage, not on a clean checkout with an
-  empty build folder (about four and a half hours of flow).
+- way1 and way3 A_CLK missed their offset window at the fast corner on eco-8 (+0.002 and +0.006 ns
+  against a window that ends at 0.00), after five repairs had set the macro clock pins (eco-2, eco-4,
+  eco-5, eco-7, eco-8). The fourth repair of eco-9 closed them (section "The fourth repair in the make
+  flow").
 - The clock step's figure for a pin whose buffer keeps its size reads a few ps early, because the trial
   sizes leave the pin net's extracted parasitics behind.
 - The drain mux was not given a region: with proper drivers the drain path met timing in route-4 where
@@ -624,8 +622,8 @@ core_clk skew, slow (ns)            0.528                  0.566
 =================================== ====================== ======================
 
 The placement of the units on the final database is drawn in ``doc/images/units_final.png`` (``make
-unit-picture``, drawn on eco-5 and not drawn again on eco-8, whose repairs only removed tie cells and added buffers): the drain path's
-952 cells, buffers now among them, sit in the store column's channels and beside the packer's registers,
+unit-picture``, drawn again on eco-9 in the clean checkout): the drain path's 952 cells, buffers now
+among them, sit in the store column's channels and beside the packer's registers,
 as on route-3 (``doc/images/units_route3.png``).
 
 The two late dictionary read pins
@@ -680,8 +678,9 @@ core_clk skew, slow    0.566 ns                   0.566 ns
 utilization            52.49%                     52.47%
 ====================== ========================== ==========================
 
-No sign-off run was made on eco-9, and the step is not yet in the make flow, so eco-8 stays the final
-database.
+The step is now the fourth repair of the make flow (``ECO_PASSES = 1 2 3 4``, ``flow/eco.tcl``, section
+DICTIONARY READ BRANCH), which runs it only on the third repair's result, so the first three repairs are
+unchanged. See "The fourth repair in the make flow" below for the database it gives and its sign-off.
 
 Clean checkout
 ==============
@@ -694,3 +693,62 @@ stopped when its sign-off run started, the checkout pulled to ``ea373b0`` (no fl
 unchanged, every own check passing but ``check-targets`` (the two dict_read pins). The release run on the
 same build ended ``SIGNOFF PASS trc_chip: 30 passed``. Flow from empty to ``final.gds`` took 3 h 15 min,
 the whole sign-off run 52 min and the release run 31 min.
+
+The fourth repair in the make flow
+==================================
+
+The branch step of eco-9 is now section DICTIONARY READ BRANCH of ``flow/eco.tcl``, run as a fourth repair
+(``ECO_PASSES = 1 2 3 4``) on the third one's extracted result. It runs only there, so the first three
+repairs give eco-5, eco-7 and eco-8 as before. Within the fourth, the macro clock pin step tried every
+size on the pin buffers of way1 and way3 and kept the ones they had (``sg13g2_buf_8`` and
+``sg13g2_buf_2``), and the branch step then moved both buffers' inputs onto ``clock_dict_read_branch_net``,
+driven by ``clock_dict_read_branch`` (``sg13g2_buf_16``) 10 um west and 15 um south of ``clkbuf_2_0_0``'s output. The B_CLK pin buffers of the
+two ways stay on ``clknet_3_1_0``. The repair then found no setup, hold or electrical miss on its estimate
+and added three guard buffers on macro pins, and the first routing round ended clean.
+
+A rerun of the make flow in a used build folder first stopped in the first repair's first routing round::
+
+   Round 1 leaves 30 nets without wires after the antenna repair
+   Error: eco_route.tcl, 156 round 1 left 30 nets without wires, no fewer than before: stopped for a look
+
+The round compares its unrouted nets with the lists of the rounds before, and it found the list of the
+earlier run's third repair, which held fewer nets. A build from an empty folder never meets such a list,
+but the third repair of such a build reads the first one's list in the same way, and passed only because
+it had fewer nets. Each pass now deletes the lists before it starts (``mk/flow.mk``), which changes no result.
+
+Two clean checkouts built eco-9 with the make flow, on 6 flow threads:
+
+- The checkout of the last round (clone of ``0821dac``, its build folder begun empty), pulled to
+  ``13966b3``: ``make signoff`` redid the post-route repair, the GDS and the sign-off, since no other
+  flow input had changed. Its ``repaired_1.odb`` to ``repaired_3.odb`` equal eco-5, eco-7 and eco-8 byte
+  for byte, and its ``final.odb`` equals the routed trial's (sha256 ``3901ae55...2d16``). The repair took
+  2 h 11 min. The whole sign-off run ended ``SIGNOFF PASS trc_chip: 29 passed; not applicable: frozen,
+  rebuilt, levels, faults, record``. Pulled to ``366042f`` (the new record and the empty pending list),
+  the same build gave the release run, which ended ``SIGNOFF PASS trc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
+- A clone of ``7b40fd1`` in an empty folder: ``make gds`` built every stage from ``synth.v`` to
+  ``final.odb`` byte-identical to the first checkout's in 3 h 36 min. Its GDS equals the first checkout's
+  in every record but the library and structure time stamps (3 h 59 min from the clone to the GDS). Its
+  sign-off run was not made, since its database is the one signed off.
+
+The whole sign-off run's figures line::
+
+   power_mw=61.925 period_ns=8.695 setup_slack_ns=0.2615 hold_slack_ns=0.033342
+   cell_area_um2=1.5637e+06 wire_length_um=5.0939e+06
+
+Before and after this round, from the whole sign-off runs and ``make check-targets``:
+
+=================================== ====================== ======================
+Figure                              eco-8                  eco-9
+=================================== ====================== ======================
+Sign-off verdict                    SIGNOFF PASS           SIGNOFF PASS
+Offset pins within their window     11 of 13               13 of 13
+dict_read, fast (ns)                -0.045 to +0.006       -0.043 to -0.007
+Setup / hold, extracted (ns)        +0.268 / +0.033        +0.262 / +0.033
+core_clk skew, slow / fast (ns)     0.566 / 0.275          0.566 / 0.267
+Standard-cell area (um2)            1,562,146              1,562,235
+Power on the workload (mW)          61.87                  61.93
+=================================== ====================== ======================
+
+Setup lost 6 ps at the slow corner, which we have not traced to a path; the new branch loads
+``clknet_2_0_0``, which drives a quarter of the register tree. Not run on eco-9: the offset sweep's re-extraction of a rebuilt branch, which no
+round has run.

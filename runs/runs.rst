@@ -53,6 +53,7 @@ eco-6      post-route     -         -         -         -        77    -        
 eco-7      post-route     +0.268    0         -0.001    -        0     1,562,091   -        closure.rst
 eco-7b     post-route     +0.270    0         +0.020    -        0     -           -        closure.rst
 eco-8      post-route     +0.268    0         +0.033    -        0     1,562,146   -        closure.rst
+eco-9      post-route     +0.262    0         +0.033    -        0     1,562,235   -        closure.rst
 ========== ============== ========= ========= ========= ======== ===== =========== ======== ===========
 
 Runs up to groute-2 used N_TRIG = 8; synth-2 and later runs use N_TRIG = 4, the committed value, and
@@ -75,8 +76,11 @@ eco-5 is its repair, timed extracted after three routing rounds, and the final d
 second repair of eco-5, stopped in its first routing round; its DRC column is the router's count then.
 eco-7 is the second repair of eco-5 with shared tie cells, in its third trial (the first two were stopped
 in their routing rounds, closure.rst), and eco-7b the same repair without the clock step, run beside it as
-a fallback. eco-8 is the third repair, of eco-7, and the final database; all three are timed extracted
-on 6 threads, and their area leaves out the antenna diodes as the rows above do.
+a fallback. eco-8 is the third repair, of eco-7; all three are timed extracted on 6 threads, and their area
+leaves out the antenna diodes as the rows above do. eco-9 is the fourth repair, of eco-8, which gives two
+dictionary read pins a clock branch of their own, and the final database. It was first made as a trial
+with a scratch script, and then by the make flow on clean checkouts with the same result (closure.rst);
+its slack is sign-off's.
 
 The stitch-1 slack is a scan input crossing that the SDC then bounded. stitch-2 is the final script and
 SDC, run again to check them, with ideal clocks. The cts-1 figures are those before repair, with the tree

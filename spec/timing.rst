@@ -183,7 +183,7 @@ Offset sweep
 ============
 
 The sweep asks how far each group's clock can move before a path at its macros fails, at each corner, and
-so where its plan can stand. The figures below come from the final database (run eco-8,
+so where its plan can stand. The figures below come from the final database (run eco-9,
 ``build/flow/final.odb``) with its extraction as sign-off extracts it (``build/flow/eco/final.spef``). The
 full tables are generated into ``spec/offset_sweep.rst`` by ``make offset-sweep``, and the planned against
 achieved table into ``spec/offset_table.rst`` and ``doc/offset_table.md`` by ``make offset-table``. Both
@@ -223,10 +223,10 @@ on its early side within the sweep (-0.45 ns).
 =========== ======== ================================= ===========================================
 Group       Corner   Worst at the plan                 Late edge of the window
 =========== ======== ================================= ===========================================
-dict_read   slow     +0.464 control hold (way 3)       past +0.15
-dict_read   fast     +0.266 control hold (way 3)       +0.104 (control hold)
-dict_write  slow     +0.421 data hold (way 1)          past +0.15
-dict_write  fast     +0.180 data hold (way 1)          +0.071 (data hold)
+dict_read   slow     +0.471 control hold (way 3)       past +0.15
+dict_read   fast     +0.267 control hold (way 3)       +0.104 (control hold)
+dict_write  slow     +0.414 data hold (way 1)          past +0.15
+dict_write  fast     +0.180 data hold (way 1)          +0.072 (data hold)
 store       slow     -0.006 data hold (bank 3)         -0.155 (data hold)
 store       fast     +0.097 data hold (signature RAM)  -0.057 (data hold)
 =========== ======== ================================= ===========================================
@@ -234,10 +234,10 @@ store       fast     +0.097 data hold (signature RAM)  -0.057 (data hold)
 What limits each group:
 
 - dict_read is limited only at the fast corner, by the hold of the L0 set address at A_ADDR
-  (``l0_set`` to way 3's A_ADDR), which closes at +0.104 ns. Read capture into ``rdata_q`` keeps +1.111 ns
+  (``l0_set`` to way 3's A_ADDR), which closes at +0.104 ns. Read capture into ``rdata_q`` keeps +1.117 ns
   at the plan at the slow corner and +0.796 ns at +0.15 ns. The plan's -0.15 ns buys read capture about
   0.16 ns against a zero offset and costs the address hold as much.
-- dict_write is limited at the fast corner by the hold of ``l2_vector`` at B_DIN, at +0.071 ns. The edge
+- dict_write is limited at the fast corner by the hold of ``l2_vector`` at B_DIN, at +0.072 ns. The edge
   lies about 0.2 ns later than on the second pass (-0.124 ns), and the slow corner is not limited within
   the sweep.
 - store is the tightest group. The hold of the packed words at bank 3's A_DIN closes it at -0.155 ns slow,
@@ -247,20 +247,20 @@ What limits each group:
   more delay cells move this edge later.
 
 As routed, every pin meets its own window at both corners, the closest being the signature RAM and bank 3
-at fast (+0.032 and +0.033 ns). The two pins that miss the 150 ps offset target (``spec/offset_table.rst``),
-way 1 and way 3 A_CLK at the fast corner, lie about 0.1 ns inside their timing windows (+0.103 and
-+0.098 ns to the fast edge).
+at fast (+0.032 and +0.033 ns). Way 1 and way 3 A_CLK, which the fourth repair moved onto a branch of their
+own, sit at -0.009 and -0.007 ns at the fast corner, inside the 150 ps offset target
+(``spec/offset_table.rst``) and 0.11 ns inside their timing windows (+0.113 and +0.110 ns to the fast edge).
 
 Both corners at once
 --------------------
 
-A branch keeps 0.35 to 0.52 of its slow-corner offset at the fast corner in this database (the pins
-placed early). A slow-corner offset s is then about r times s at the fast corner, and the 150 ps target
+A branch keeps 0.35 to 0.52 of its slow-corner offset at the fast corner in this database where the pin is
+placed 0.1 ns or more early, and about 0.12 where it is placed about 0.06 ns early (way 1 and way 3). A slow-corner offset s is then about r times s at the fast corner, and the 150 ps target
 must hold at both:
 
 - dict_read: every s from -0.30 to 0 ns meets the target at both corners, and timing allows all of it.
-  The two late pins, at +0.002 and +0.006 ns fast, need about 15 ps more at slow to bring their fast
-  offsets under 0.
+  Way 1 and way 3 A_CLK, at -0.069 and -0.059 ns slow, land at -0.009 and -0.007 ns fast, the closest
+  pins of the group to the target's edge.
 - dict_write: the target needs s from -0.25 to +0.05 ns, and the B_DIN hold allows s up to about
   +0.07 ns at fast, so the whole target range is open to timing.
 - store: the target needs s from -0.30 to 0 ns, and the data-in hold allows s up to -0.155 ns at slow.

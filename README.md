@@ -9,185 +9,164 @@ flat timing is what sign-off times.
 
 ![Routed trc_chip](doc/images/routed.png)
 
-The picture is the routed design of the final database (run route-5 and its three post-route repairs,
-eco-5, eco-7 and eco-8): dictionary ways in the south-west around their lookup channel, trace banks and
-the signature RAM in a column under the north edge on the east side, the pad ring around the core.
+The picture is the routed design of the final database (run eco-9, route-5 with four post-route
+repairs): dictionary ways in the south-west around their lookup channel, trace banks and the signature
+RAM in a column under the north edge on the east side, the pad ring around the core.
 
 ## Status
 
-The design is signed off. The whole sign-off run on the final database ended `SIGNOFF PASS` with 30
-checks passed, both modes, all three corners, goals and record among them. One target of our own stays
-open: two of the thirteen macro clock pins land 2 and 6 ps past their offset window at the fast corner.
+The design is signed off and every target of our own is met. `make signoff` on a clean checkout ended
+`SIGNOFF PASS`, and our target check passed every target on the same database, all thirteen macro clock
+pins within their offset windows among them. This is release 1.2.
 
 RTL freeze is declared at commit `d296596` (one clock gate per dictionary set); an RTL change after it
 needs a reason from a report, a review or a failing test, named in its commit. The outline was fixed at
 freeze for 52% in the routed design: core 2,100 x 2,646 um, die 2,860 x 3,402 um (specification,
 Floorplan).
 
-The final database is `build/flow/final.odb`, run eco-8: route-5 (the whole flow rebuilt from synthesis,
-scripts of commit `a41b76f`) with three post-route repairs, eco-5, eco-7 and eco-8, each on the one
-before's extracted routes (scripts of commit `e0f1e11`, 6 threads). `make` runs the three repairs in turn
-(`ECO_PASSES = 1 2 3`). Its GDS is filled by `flow/fill.py` of commit `e0f1e11`. The figures below come
-from commit `4317ee2`, whose flow scripts are those of `e0f1e11`. The closure work is recorded by class
-in `runs/closure.rst` and the runs in `runs/runs.rst`.
+The final database is `build/flow/final.odb`, run eco-9. `make` builds it from synthesis: route-5, then
+four post-route repairs in turn (`ECO_PASSES = 1 2 3 4`), each on the one before's extracted routes, with
+6 flow threads. The first three give eco-5, eco-7 and eco-8 as before, and the fourth gives way1 and way3
+A_CLK a clock branch of their own. The GDS is filled by `flow/fill.py`. The figures below come from the
+clean checkout's runs at commit `13966b3` (section "Clean checkout"). The closure work is recorded by
+class in `runs/closure.rst` and the runs in `runs/runs.rst`.
 
 What closed in this round:
 
-- Layout density. The fill now draws Metal2 and Metal3 pieces down to the kit's 1.0 um at 0.42 um, and
-  the sparsest Metal2 window went from 23.4% to 28.6% (our own window count). DRC passes every main rule
-  and density window.
-- Utilization. A later repair lets one tie cell drive up to four tied pins within 20 um, which removed
-  4,019 of the 6,216 tie cells (29,178 um2). The routed design is at 52.49% with the antenna diodes
-  (sign-off's count and our floorplan check) and 52.46% without them.
-- Offsets. The second repair set way2's B_CLK and bank1's A_CLK by taking their pin buffers away, and
-  way1's and way3's A_CLK by pin buffer size. Eleven of the thirteen pins are within 150 ps of their plan
-  at both corners, against nine on eco-5.
-- Post-route repair of a repaired database. Two faults stopped every later repair so far: a changed net
-  that the incremental global route left without guides got guides over its pins' box, which sent a clock
-  net across way1 on Metal4 into the SRAM's supply straps, and the kept nets had no guides, so the rounds
-  could neither find nor move the wires beside a violation. Both are mended, and eco-7 and eco-8 routed
-  clean in one and two rounds.
-- Hold. The bypassed B_CLK came out later than estimated and cost 1 ps of hold on way2's B_ADDR[0] in
-  eco-7; the third repair mended it with one hold buffer.
+- Offsets. The routed branch of `clknet_3_1_0` to the A_CLK pin buffers of way1 and way3 ran about 830 um
+  round way1's east end and arrived 92 ps after its driver at slow, so both pins sat 2 and 6 ps past their
+  window at fast whatever their buffer size. The fourth repair hangs the two pin buffers on a new
+  `sg13g2_buf_16` beside the driver of `clknet_2_0_0`. All thirteen pins now lie within 150 ps of their
+  plan at both corners (way1 and way3 at -0.009 and -0.007 ns at fast, against a window that ends at 0).
+- Post-route repair from a used build folder. Each pass now deletes the unrouted net lists of earlier
+  passes and runs. A stale list from an earlier run's third pass had stopped a rerun's first routing round.
+- The whole flow from an empty build folder to eco-9's GDS, and its sign-off on a clean checkout.
 
-### Release 1.1 and hand-off views
+### Release 1.2 and hand-off views
 
-This is release 1.1, the commit of main tagged `v1.1`, the first release that is signed off. The release
-run, `signoff run signoff/trc_chip.toml --release` on the final database and GDS (folder
-`build/signoff/release`, code of commit `4317ee2`), ended `SIGNOFF PASS trc_chip: 30 passed; not
-applicable: frozen, rebuilt, levels, faults`. It was run on this machine's build, not on a clean checkout
-with an empty build folder. Release 1.0 (tag `v1.0`, run eco-5) was not signed off; its record stays in
-`doc/release-notes.rst`. The one open target of our own, the two dict_read pins, stands in
-`signoff/pending` and below with its best figure.
+This is release 1.2, the commit of main tagged `v1.2`. The release run, `signoff run
+signoff/trc_chip.toml --release` on the clean checkout's final database and GDS, ended `SIGNOFF PASS trc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
+Nothing is open in `signoff/pending`. Releases 1.0 (eco-5, not signed off) and 1.1 (eco-8, signed off
+with two offset pins open) stay in `doc/release-notes.rst`.
 
-`make handoff` wrote the views from the final database (run eco-8, database sha256 `7d9f915b...3ab5`)
-at commit `ea373b0`, on the clean checkout's build, with the timing models written without the input
-driving cell. `doc/handoff.rst` describes each view and how it is made, and `doc/signoff` holds the short
-excerpts of the whole run's reports made on this machine's build at `4317ee2`.
+`make handoff` wrote the views from the final database (run eco-9, database sha256 `3901ae55...2d16`)
+at commit `366042f` on the clean checkout's build. `doc/handoff.rst` describes each view and how it is made, and
+`doc/signoff` holds short excerpts of the whole run's reports.
 
 | View | Contents | sha256 |
 |---|---|---|
-| `trc_chip.gds` | filled, sealed layout | `7af844e93656388f495f0146fe3070c6a818a8254dec2e837629bc06170e411f` |
-| `trc_chip.v` | netlist for simulation, without fill, diodes and bond pads | `54ad4a5d502d5263e998f76d0c81c3eb78fe0823b1d423fd104401c80d834937` |
-| `trc_chip_lvs.v` | netlist of every cell with supply pins, for LVS | `e20ec4d521edce2b7b5a75d96bd4d5e2d5a581c84cadbaf19746ddcc760190fa` |
+| `trc_chip.gds` | filled, sealed layout | `a1b7104d0567a3966ccfc6c2bc860ca20b6b2e86a9231d15a380159684ca73ed` |
+| `trc_chip.v` | netlist for simulation, without fill, diodes and bond pads | `325861e507ec61bd13761b8dd14766277dd561ff89542c13db03f03fe61ccaa9` |
+| `trc_chip_lvs.v` | netlist of every cell with supply pins, for LVS | `2ee3f2b94592489fb6b7bcb1a2a8f63c7aa1317621173ae35bd3e3fab94c3af1` |
 | `trc_chip_func.sdc` | constraints of mode func as signed off | `68ba3a4ffbcc53c1cf4d23cdd582053bde6d8aaa622158533075640a34f080f0` |
 | `trc_chip_shift.sdc` | constraints of mode shift as signed off | `09256bfd61269fb5fa57639c458dfc79934159952c52e9622b419423d8bcfb6c` |
-| `trc_chip_slow.spef` | parasitics, slow corner | `113630aad19016fa889740f8d6fa9d796239f365ccdb8acad12e8c2a7ad2bf8f` |
-| `trc_chip_fast.spef` | parasitics, fast corner | `839eb1ce7e093eed18037f8af9b62ce85faca2e5ab7fa707e455296ea51d97b1` |
-| `trc_chip.lef` | abstract LEF | `4b14e6b5b05b9c090bc7b0af4a8bbb2dd30f35a2729b9fe99e295a542f13a74a` |
-| `trc_chip_slow.lib` | timing model, slow corner, mode func | `f68a2fa9dff0146d93a78cef875dd6125f7df23a28f89b5956002a137a639baa` |
-| `trc_chip_fast.lib` | timing model, fast corner, mode func | `417b12922d6e0b592a693b58cfed5351f375b183a260a1b915251b3115aef009` |
+| `trc_chip_slow.spef` | parasitics, slow corner | `d7ece6c5593ced24bed4d8a0e495d29f24988c9e62f23a92193023989ea228e8` |
+| `trc_chip_fast.spef` | parasitics, fast corner | `d01a8f9825036a0fce40392eb847587991191d9982c918b4ed28cecfc44fecff` |
+| `trc_chip.lef` | abstract LEF | `5532c45ed09644f592b6d45f8545e91fefe997814baf1b5fb3dfea6c47535440` |
+| `trc_chip_slow.lib` | timing model, slow corner, mode func | `01ad4d9ed91f20e5c5ff03280e42aaf6681f4ace7140064817e4088baab3386f` |
+| `trc_chip_fast.lib` | timing model, fast corner, mode func | `7025d98b6aeae25435eec07f06171a2cce91bb785529feaccf2b8fc13e21b3b3` |
 | `trc_chip_pads.csv` | pad list: name, edge, slot, bond-pad centre | `ef8beb695fbb41c6fff2ef51ac9d36410487824896ff6efd8fd928e882d1dcff` |
 
 ### Figures of the final database
 
-Timing, power and IR figures are sign-off's (the whole run below), the clock and area figures our target
-check (`make check-targets`) on the same database.
+Timing, power and IR figures are sign-off's (the whole run of `make signoff` on the clean checkout), the
+clock and area figures our target check (`make check-targets`) on the same database.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at the slow corner | met at 8.695 ns | +0.268 ns (func), +2.578 ns (shift) | met |
+| Core clock, setup at the slow corner | met at 8.695 ns | +0.262 ns (func), +2.578 ns (shift) | met |
 | Hold at the fast corner | met | +0.033 ns (func), +0.045 ns (shift) | met |
 | Throughput | 100 M vectors/s without loss | `FIGURE sustained_mvps 100` | met in RTL simulation |
 | F to TOK latency | 5 core cycles | 5, asserted in `trc_core` | met in RTL simulation |
-| Utilization | 52% within 1 point | 52.49% with the antenna diodes (sign-off and our floorplan check), 52.46% without (our target check) | met |
+| Utilization | 52% within 1 point | 52.49% with the antenna diodes (sign-off and our floorplan check), 52.47% without (our target check) | met |
 | Signal layers | Metal1 to Metal5 | no signal wire above Metal5 | met |
-| core_clk insertion from the pad | 3.5 ns | 2.930 ns slow, 1.285 ns fast | met |
-| Skew, unplanned core_clk sinks | 0.6 ns | 0.566 ns slow, 0.275 ns fast | met |
+| core_clk insertion from the pad | 3.5 ns | 2.930 ns slow, 1.277 ns fast | met |
+| Skew, unplanned core_clk sinks | 0.6 ns | 0.566 ns slow, 0.267 ns fast | met |
 | Skew, probe_clk and rd_clk | 0.5 ns | probe_clk 0.248 / 0.104 ns, rd_clk 0.336 / 0.180 ns (slow / fast) | met |
-| Offsets within 150 ps of plan | dict_read -0.15, dict_write -0.10, store -0.15 ns | 11 of 13 pins met, see the table below | missed at fast by 6 ps |
+| Offsets within 150 ps of plan | dict_read -0.15, dict_write -0.10, store -0.15 ns | 13 of 13 pins, see the table below | met |
 | Hold and delay cells | under 8% of cell area | 0.88% | met |
-| Power on the workload | reported | 61.87 mW at typical | reported |
+| Power on the workload | reported | 61.93 mW at typical | reported |
 | IR drop per rail | within 3% | VDD 0.40%, VSS 0.35% | met |
-| Bench run time | under 40 s for all runs | 18.8 s of simulation (`rtl_simulation_s` of the whole run) | met |
+| Bench run time | under 40 s for all runs | 16.1 s (`rtl_simulation_s` of the whole run) | met |
 
 Planned against achieved offsets, generated by `make offset-table` on the final database
 (`doc/offset_table.md`, ns):
 
 | Group | Plan | Slow corner | Fast corner | Verdict |
 |---|---|---|---|---|
-| dict_read (A_CLK of the ways) | -0.15 | -0.128 to -0.041 | -0.045 to +0.006 | way1 and way3 missed at fast |
-| dict_write (B_CLK of the ways) | -0.10 | -0.128 to -0.047 | -0.045 to +0.008 | met |
+| dict_read (A_CLK of the ways) | -0.15 | -0.120 to -0.059 | -0.043 to -0.007 | met |
+| dict_write (B_CLK of the ways) | -0.10 | -0.122 to -0.040 | -0.043 to +0.010 | met |
 | store (A_CLK of banks and signature RAM) | -0.15 | -0.226 to -0.151 | -0.108 to -0.074 | met |
 
-way1 and way3 A_CLK sit at +0.002 and +0.006 ns at the fast corner, where the window ends at 0.00, and
-at -0.054 and -0.041 ns at slow. Both hang on one tree net, `clknet_3_1_0`, with the B_CLK pins of the
-same two ways, whose plan is 50 ps later and which meet it. The net's driver sits north of way1 and the
-pin buffers in the lookup channel south of it, so the routed branch runs about 830 um round way1's east
-end where the straight distance is about 330 um, and arrives 92 ps after the driver at slow. Each pin is
-at its best pin buffer size. The next step is a branch of their own from the level above, routed to the
-channel, which the later repairs leave out because two retaps in eco-5 came out 0.15 ns later than
-judged (`runs/closure.rst`, section "The two late dictionary read pins"). The offset sweep
-(`spec/offset_sweep.rst`) puts both pins about 0.1 ns inside their timing windows.
+Our target check reads the same pins from an extraction of its own and lands within 1 ps of these. The closest
+pins to the window's late edge are way1 and way3 A_CLK at fast, 9 and 7 ps inside it. The offset sweep
+(`spec/offset_sweep.rst`) puts every routed pin inside its timing window at both corners, the closest being
+bank 3 and the signature RAM at fast with 33 and 32 ps.
 
 ### Clean checkout
 
-We cloned main at `0821dac` into a fresh folder with no build folder and ran `make signoff` with 6 flow
-threads. Every stage came out byte-identical to the stage-by-stage build of eco-8, from `synth.v` through
-`final.odb` (sha256 compared at each stage; the GDS differs only in its stream time stamps). The make was
-stopped as its sign-off run started, the checkout was pulled to `ea373b0`, which changes no input of the
-flow, and `make signoff` ran again on the same build:
+We ran the whole flow and sign-off from clean checkouts, clones of main in folders of their own, with 6
+flow threads:
 
-- The whole sign-off run with `--record` ended `SIGNOFF PASS trc_chip: 29 passed` (record is written, not
-  compared, in a recording run), and `runs/signoff.csv` came out unchanged.
-- The own checks passed, fault targets included, except `check-targets`, which fails on the two
-  dict_read pins in `signoff/pending`, so the make exited with an error.
-- The release run on the same checkout and build, `signoff run --release`, ended `SIGNOFF PASS trc_chip:
-  30 passed`.
+- A clone of main at `0821dac` with no build folder rebuilt eco-8 byte for byte from synthesis in the
+  last round (3 h 15 min of flow). Pulled to `13966b3`, the same checkout ran `make signoff` again. make
+  redid only the post-route repair, the GDS and the sign-off, since only `flow/eco.tcl` and `mk/flow.mk`
+  had changed among the flow's inputs. The first three repairs gave eco-8's databases byte for byte and the
+  fourth gave eco-9 (sha256 `3901ae55...2d16`), equal to the routed trial. The repair took 2 h 11 min.
+  The whole sign-off run ended `SIGNOFF PASS trc_chip: 29 passed; not applicable: frozen, rebuilt,
+  levels, faults, record`, and every own check and fault target passed, the target check among them.
+  Pulled to `366042f` (the new record and the empty pending list), the same build gave the release run,
+  which ended `SIGNOFF PASS trc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
+- A clone of main at `7b40fd1`, whose flow differs from `13966b3` only in the stale list deletion, ran
+  `make gds` from an empty build folder with 6 flow threads. Every stage from `synth.v` to `final.odb`
+  came out byte-identical to the first checkout's, eco-9 included, in 3 h 36 min of flow. Its GDS equals
+  the first checkout's in every record but the library and structure time stamps (3 h 59 min from the
+  clone to the GDS). Its sign-off run was not made, since its database is the one signed off.
 
-A routed trial on eco-8 (run eco-9, scratch script, not in make) gave way1 and way3 A_CLK a branch of their
-own from `clknet_2_0_0`, one `sg13g2_buf_16` beside its driver. It routed clean in one round, and our
-target check passed every target on it: dict_read -0.120 to -0.058 ns at slow and -0.043 to -0.007 ns at
-fast, core_clk skew 0.566 / 0.267 ns, hold cells 0.88%, utilization 52.47%. Its sign-off run was not
-made. Putting this step into the post-route repair is the next change.
+The sign-off runs of `make signoff` use `--record`, so the record check is not applicable there (it
+writes `runs/signoff.csv` rather than compare with it), and the release run compares with that record.
 
 ### Sign-off
 
-`make signoff` ran `signoff run signoff/trc_chip.toml` on the final database and GDS (folder
-`build/signoff/trc_chip`, commit `e0f1e11` with the fault target change of `4317ee2` not yet in) and ended
-`SIGNOFF PASS`:
+The whole sign-off run of `make signoff` (folder `build/signoff/trc_chip` of the clean checkout) passed
+lock, design, size, bench, structure, crossings, equiv, coverage, mutants, gatesim (24 items on the
+synthesized and the final netlist), rtl, placement, macros, grid, routing, antenna, power, ir, drc (main
+rules and density, no violation), lvs (25 items), corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions and goals. Frozen, rebuilt, levels and faults had nothing to judge, and the
+record was written rather than compared. Its figures line:
 
-- Passed (30): lock, design, size, bench, structure, crossings, equiv, coverage, mutants (100% and 90%
-  of the control mutants), gatesim (24 items on the synthesized and the final netlist), rtl, placement,
-  macros, grid, routing, antenna, power (61.87 mW on the workload at typical), ir (VDD 0.40%, VSS
-  0.35%), drc (main rules and density, no violation), lvs (25 items), corners, parasitics, slack,
-  clocks, electrical, sdc, constrained, exceptions, goals and record. Not applicable: frozen, rebuilt,
-  levels, faults.
-- The timing figures of the run: setup +0.268 ns (func, slow), +2.578 ns (shift, slow); hold +0.033 ns
-  (func, fast), +0.045 ns (shift, fast); worst clock pin slew 127 ps at typical.
-- `runs/signoff.csv` holds eco-8's figures. `make signoff` does not record, so they were written by
-  `signoff run --record` with every check but drc and lvs (folder `build/signoff/record`, 27 passed,
-  `SIGNOFF PARTIAL` as any run with `--only`), on the same database and the same day; drc and lvs add no
-  figure to the file. The record check of the whole run compared eco-8 with eco-5's record and passed.
+    power_mw=61.925 period_ns=8.695 setup_slack_ns=0.2615 hold_slack_ns=0.033342
+    cell_area_um2=1.5637e+06 wire_length_um=5.0939e+06
+
+The timing figures of the run: setup +0.262 ns (func, slow), +2.578 ns (shift, slow); hold +0.033 ns
+(func, fast), +0.045 ns (shift, fast); worst clock pin slew 127 ps at typical; `rtl_simulation_s`
+16.1 s.
 
 The configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of
 over 10,000 cells does; the main rules and density stay.
 
-Our own checks in the same `make signoff`, on the same database: the floorplan check (utilization 52.49%,
-pass), the scan chain check (pass), the scan shift simulation of all twelve chains on the final netlist
-(`make scan-shift`, all pass), the four-state reset simulation on the RTL and on the final netlist
-(`make reset-sim`, `reset-sim-final`, both pass), and the target check, which fails only the dict_read
-offsets at the fast corner (listed in `signoff/pending`). Every fault target fails its check as it must;
-the target check's fault had planted nothing on eco-8 (way 0's two ports share one arrival there), so it
-now makes way 0's B_CLK pin buffer a delay cell, and `make check-targets-fault` passes with it.
-
-What was not run: `make signoff` on a clean checkout with an empty build folder. The final database was
-built by the committed scripts stage by stage on this machine, the repairs in build folders of their own,
-and the whole flow from synthesis takes about four and a half hours here.
+Our own checks in the same `make signoff`, on the same database: the target check (every target passed),
+the floorplan check, the scan chain check, the scan shift simulation of all twelve chains on the final
+netlist with the write enables of all nine SRAMs (`make scan-shift`), and the four-state reset simulation
+on the RTL and on the final netlist (`make reset-sim`, `reset-sim-final`). Every fault target failed its
+check as it must.
 
 Known weaknesses:
 
-- Two dict_read pins miss their offset window at the fast corner by 2 and 6 ps (see above).
-- core_clk skew at the slow corner is 0.566 ns against 0.6, 30 ps more than before the last repair.
+- core_clk skew at the slow corner is 0.566 ns against 0.6, and the closest offset pins, way1 and way3
+  A_CLK, lie 9 and 7 ps inside their window at the fast corner.
 - The plan of the store group, -0.15 ns, lies 5 ps past the hold edge of bank 3's data inputs at the slow
   corner in the offset sweep; the routed pins keep 55 ps.
 - Each routing round of a post-route repair reroutes every net on a macro pin, because the router cannot
   read back its own off-grid macro pin access (DRT-1010).
-- The clock step's estimate of a pin whose buffer keeps its size reads a few ps early (way3: +0.002 judged,
-  +0.006 routed), and a bypassed branch comes out later than estimated, which needs the third repair.
-- Mutant 105 (a trace bank's write hold under scan_en) survives; no run that must also pass on the scan
-  netlist can show it. The scan shift simulation checks that hold on the final netlist instead, for all
-  nine SRAMs. Mutant 108 is equivalent, argued in `runs/mutants.rst`.
+- The clock step's estimate of a pin whose buffer keeps its size reads a few ps early, a bypassed branch
+  comes out later than estimated (which needs the third repair), and the fourth repair's branch step is
+  written for the two pins of this database, not found by a search.
+- Mutant 105 (a trace bank's write hold under scan_en) survives the bench. A checker bound to the SRAMs
+  caught it in a scratch bench, but sign-off's design check forbids a bench that reaches inside the
+  design, so it was not kept. The scan shift simulation checks that hold on the final netlist for all
+  nine SRAMs. A model of each SRAM of our own, reading a bench package variable, is the way left open.
+  Mutant 108 is equivalent, argued in `runs/mutants.rst`.
 - The parser queue's room rests on the traffic rates with about one word of margin, and fails if rd_clk
   runs faster than about 16 ns.
 - The port table says scan_en acts only while test_mode is high; the RTL and netlist act on it whatever
@@ -225,7 +204,7 @@ command, which is the project's sign-off. `make model` also needs Debian's `rumu
 | `make place` | floorplan, pad ring, macros, scan flops, power grid, global and detailed placement |
 | `make place-check` | holds the placed database to the floorplan and scan targets |
 | `make stitch`, `clock-tree`, `repair`, `shift-hold`, `global-route`, `route` | the stages after placement, each from the previous database |
-| `make eco` | three post-route repairs in turn, each: extraction, the macro clock pin step, tie cell sharing (from the second) and repair on the extracted parasitics, routing rounds until the router ends clean |
+| `make eco` | four post-route repairs in turn, each: extraction, the macro clock pin step, tie cell sharing (from the second), the dictionary read branch (the fourth) and repair on the extracted parasitics, routing rounds until the router ends clean |
 | `make gds` | streams the routed design with the kit's cells and macros, adds the seal ring and fill |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at both corners, netlist and the constraints of both modes in `build/handoff` |
 | `make signoff` | the whole chip to GDS, `signoff run` on every check, and our own checks |
