@@ -45,8 +45,8 @@ What closed in this round:
 ### Release 1.2 and hand-off views
 
 This is release 1.2, the commit of main tagged `v1.2`. The release run, `signoff run
-signoff/trc_chip.toml --release` on the clean checkout's final database and GDS, ended `SIGNOFF PASS trc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
-Nothing is open in `signoff/pending`. Releases 1.0 (eco-5, not signed off) and 1.1 (eco-8, signed off
+signoff/trc_chip.toml --release` on the clean checkout's final database and GDS, ended `SIGNOFF PASS
+trc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Nothing is open in `signoff/pending`. Releases 1.0 (eco-5, not signed off) and 1.1 (eco-8, signed off
 with two offset pins open) stay in `doc/release-notes.rst`.
 
 `make handoff` wrote the views from the final database (run eco-9, database sha256 `3901ae55...2d16`)
