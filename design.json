@@ -47,6 +47,7 @@
   "bench": {
     "top": "trc_chip_tb",
     "files": [
+      "tb/trc_tb_status.sv",
       "tb/trc_tb_model.sv",
       "tb/trc_chip_tb.sv"
     ],

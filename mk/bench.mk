@@ -2,20 +2,18 @@
 BENCH_BUILD := build/bench
 BENCH_THREADS ?= 2
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
-BENCH_FILES := tb/trc_tb_model.sv tb/trc_chip_tb.sv
+BENCH_FILES := tb/trc_tb_status.sv tb/trc_tb_model.sv tb/trc_chip_tb.sv
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vtrc_chip_tb
 BENCH_PERIOD := +period_ns=8.695
 
-# Kit models used in place; the SRAM macros need their functional views.
+# Kit models of the pads and cells; the SRAMs take the bench's own models, which also check the write hold
+# in scan shift.
 KIT_REFERENCE := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_SRAM_MODELS := $(sort $(wildcard tb/models/*.sv))
 BENCH_KIT_MODELS := \
 	$(KIT_REFERENCE)/sg13g2_io/verilog/sg13g2_io.v \
 	$(KIT_REFERENCE)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	$(KIT_REFERENCE)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	$(KIT_REFERENCE)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	$(KIT_REFERENCE)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(KIT_REFERENCE)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-	$(KIT_REFERENCE)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+	$(KIT_REFERENCE)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 # Runs, separated by semicolons; design.json holds the same list.
 BENCH_RUNS := \
@@ -37,11 +35,11 @@ BENCH_RUNS := \
 bench-build: $(BENCH_BINARY)
 
 # BUILD
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) mk/bench.mk
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_SRAM_MODELS) mk/bench.mk
 	mkdir -p $(BENCH_BUILD)/logs
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
 		+define+FUNCTIONAL --top-module trc_chip_tb -Mdir $(BENCH_BUILD)/obj \
-		$(BENCH_KIT_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/logs/build.log 2>&1 \
+		$(BENCH_KIT_MODELS) $(BENCH_SRAM_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/logs/build.log 2>&1 \
 		|| (tail -30 $(BENCH_BUILD)/logs/build.log; exit 1)
 
 # RUNS

@@ -6,9 +6,11 @@ CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # delayed reset of the kit's flop model undriven, so every flop would stay in reset.
 ICARUS := iverilog -g2012 -DFUNCTIONAL
 
-.PHONY: checks scan-shift scan-shift-fault scan-shift-hold-fault reset-sim reset-sim-fault reset-sim-final reset-sim-final-fault
+.PHONY: checks scan-shift scan-shift-fault scan-shift-hold-fault reset-sim reset-sim-fault reset-sim-final reset-sim-final-fault \
+	sram-models sram-models-fault
 
-checks: scan-shift scan-shift-fault scan-shift-hold-fault reset-sim reset-sim-fault reset-sim-final reset-sim-final-fault
+checks: scan-shift scan-shift-fault scan-shift-hold-fault reset-sim reset-sim-fault reset-sim-final reset-sim-final-fault \
+	sram-models sram-models-fault
 
 # KIT MODELS
 # The flop models get a 0.1 ns output delay in a copy. With zero delay a flop behind a deeper clock buffer
@@ -164,3 +166,65 @@ reset-sim-fault: $(CHECKS_CELLS)
 	grep -qx 'RESET X FAIL' $(RESET_FAULT_BUILD)/simulation.log
 	grep -Eq '^u_sig_ram +samples +[0-9]+ +unknown +[1-9]' $(RESET_FAULT_BUILD)/simulation.log
 	@echo "the reset check reported the unknown signature RAM enables as it must"
+
+# SRAM MODELS
+# The bench's SRAM models and the kit's run the same random traffic, and their output traces must agree line
+# for line at every seed. A trace with fewer than 1,000 known lines fails, since unknown outputs agree on
+# nothing.
+SRAM_MODELS_BUILD := $(CHECKS_BUILD)/sram_models
+SRAM_MODELS_FAULT_BUILD := $(CHECKS_BUILD)/sram_models_fault
+SRAM_MODELS_SEEDS := 1 2 3
+SRAM_MODELS_TIMEOUT := 600
+SRAM_OWN_MODELS := $(sort $(wildcard tb/models/*.sv))
+SRAM_KIT_MODELS := \
+	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Compare the kit's models with a set of own ones: $(1) work folder, $(2) own models
+define sram_models_compare
+	mkdir -p $(1)
+	$(ICARUS) -s sram_models_tb -o $(1)/kit.vvp tb/trc_tb_status.sv checks/sram_models/sram_models_tb.sv \
+	  $(SRAM_KIT_MODELS) > $(1)/compile.log 2>&1 || { grep -v 'ifnone with an edge' $(1)/compile.log | tail -20; exit 1; }
+	$(ICARUS) -s sram_models_tb -o $(1)/own.vvp tb/trc_tb_status.sv checks/sram_models/sram_models_tb.sv \
+	  $(2) >> $(1)/compile.log 2>&1 || { tail -20 $(1)/compile.log; exit 1; }
+	@status=0; \
+	for seed in $(SRAM_MODELS_SEEDS); do \
+	  for set in kit own; do \
+	    timeout $(SRAM_MODELS_TIMEOUT) vvp -n $(1)/$$set.vvp +seed=$$seed > $(1)/$${set}_$$seed.log 2>&1 || exit 1; \
+	    grep -qx 'SRAM MODEL TRACE END' $(1)/$${set}_$$seed.log || { echo "seed $$seed: $$set trace did not end"; exit 1; }; \
+	  done; \
+	  known=$$(grep -c '^[AB] [0-9]* [0-9a-f ]*$$' $(1)/kit_$$seed.log); \
+	  if [ $$known -lt 1000 ]; then echo "seed $$seed: $$known known lines"; exit 1; fi; \
+	  if cmp -s $(1)/kit_$$seed.log $(1)/own_$$seed.log; then \
+	    printf 'seed %s  %6d lines  %6d known  PASS\n' $$seed $$(wc -l < $(1)/kit_$$seed.log) $$known \
+	      | tee -a $(1)/results; \
+	  else \
+	    printf 'seed %s  differs from line %s  FAIL\n' $$seed \
+	      $$(cmp $(1)/kit_$$seed.log $(1)/own_$$seed.log | sed 's/.* line //') | tee -a $(1)/results; \
+	    status=1; \
+	  fi; \
+	done; \
+	echo $$status > $(1)/status
+endef
+
+sram-models:
+	rm -rf $(SRAM_MODELS_BUILD)
+	$(call sram_models_compare,$(SRAM_MODELS_BUILD),$(SRAM_OWN_MODELS))
+	test "$$(cat $(SRAM_MODELS_BUILD)/status)" = 0
+	@echo "SRAM MODELS PASS"
+
+# The single-port model passes the written word to the output without its bit mask. The target passes only
+# when every seed's trace differs from the kit's.
+sram-models-fault:
+	rm -rf $(SRAM_MODELS_FAULT_BUILD)
+	mkdir -p $(SRAM_MODELS_FAULT_BUILD)/models
+	cp $(SRAM_OWN_MODELS) $(SRAM_MODELS_FAULT_BUILD)/models/
+	sed -i 's/if (read === 1.b1) read_data <= (memory\[address\] & ~mask) | (data & mask);/if (read === 1'"'"'b1) read_data <= data;/' \
+	  $(SRAM_MODELS_FAULT_BUILD)/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv
+	! cmp -s tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv $(SRAM_MODELS_FAULT_BUILD)/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv
+	$(call sram_models_compare,$(SRAM_MODELS_FAULT_BUILD),$(addprefix $(SRAM_MODELS_FAULT_BUILD)/models/,$(notdir $(SRAM_OWN_MODELS))))
+	test "$$(cat $(SRAM_MODELS_FAULT_BUILD)/status)" = 1
+	test "$$(grep -c 'FAIL$$' $(SRAM_MODELS_FAULT_BUILD)/results)" = $(words $(SRAM_MODELS_SEEDS))
+	@echo "the SRAM model check failed on the unmasked write-through as it must"

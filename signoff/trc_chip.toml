@@ -22,11 +22,15 @@ name = "shift"
 sdc = ["constraints/trc_chip.sdc"]
 vars = { TRC_MODE = "shift" }
 
+# The SRAMs simulate on bench models that behave as the kit's and also fail a run on any write edge while
+# the bench holds scan_en high.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 # DRC DECKS
 # The kit's main rules and density. The extra rules are left out, as a release of over 10,000 cells leaves

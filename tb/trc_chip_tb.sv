@@ -2,6 +2,7 @@
 
 module trc_chip_tb;
   import trc_tb_model::*;
+  import trc_tb_status::*;
 
   // CLOCKS
   real core_period = 8.695;
@@ -57,7 +58,6 @@ module trc_chip_tb;
   // DESIGN
   logic rst_n = 1'b1;
   logic test_mode = 1'b0;
-  logic scan_en = 1'b0;
   logic probe_valid = 1'b0;
   logic probe_cfg = 1'b0;
   logic [31:0] probe_data = 32'd0;
@@ -81,9 +81,7 @@ module trc_chip_tb;
   );
 
   // RESULTS
-  int errors = 0;
   int gaps = 0;
-  string step = "start";
 
   // WATCHDOG
   real watchdog_us = 1500.0;
@@ -178,12 +176,7 @@ module trc_chip_tb;
   class trc_bench;
     // RESULTS
     function automatic void fail(string message);
-      errors++;
-      $display("BENCH FAIL %0.1f ns [%s] %s", $realtime, step, message);
-      if (errors >= 30) begin
-        $display("BENCH FAIL stopped after %0d errors", errors);
-        $finish;
-      end
+      trc_tb_status::fail(message);
     endfunction
 
     function automatic void expect_equal(longint seen, longint expected, string what);
@@ -2098,6 +2091,7 @@ module trc_chip_tb;
       logic [31:0] value;
       logic [8:0] sets [4];
       logic [31:0] shifted [$];
+      int held;
       trc_coder plan;
 
       ready_mode = READY_ALWAYS;
@@ -2120,7 +2114,9 @@ module trc_chip_tb;
       expect_equal(value, 6, "DROP_COUNT for six vectors from the first probe_clk edge after a reset in test mode");
 
       // Four sets are filled, then shift runs while new vectors of the same sets come in, and a reset in
-      // test mode ends it. An empty capture then drains the dictionary ways as the shift left them.
+      // test mode ends it. An empty capture then drains the dictionary ways as the shift left them. The SRAM
+      // models fail the run on any write edge in the shift and count the writes that the hold stopped, so
+      // the step fails unless at least one write was held.
       step = "SRAM writes held in scan shift";
       foreach (sets[i]) sets[i] = 9'(128 * i + $urandom % 128);
       configure(0, 0, 12, 0);
@@ -2137,6 +2133,7 @@ module trc_chip_tb;
       idle(ARM_GAP);
 
       monitor_on = 1'b0;
+      held = held_writes;
       @(negedge core_clk);
       test_mode = 1'b1;
       scan_en = 1'b1;
@@ -2150,6 +2147,8 @@ module trc_chip_tb;
       #(20.0);
       scan_en = 1'b0;
       test_mode = 1'b0;
+      $display("scan shift: %0d write port edges checked, %0d writes held", shift_edges, held_writes - held);
+      if (held_writes == held) fail("no SRAM write was held during the shift, so the write hold went unchecked");
       monitor_on = 1'b1;
       reset_chip();
       wait_first_beat();
