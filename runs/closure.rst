@@ -752,3 +752,34 @@ Power on the workload (mW)          61.87                  61.93
 Setup lost 6 ps at the slow corner, which we have not traced to a path; the new branch loads
 ``clknet_2_0_0``, which drives a quarter of the register tree. Not run on eco-9: the offset sweep's re-extraction of a rebuilt branch, which no
 round has run.
+
+Tests: the last control survivor
+================================
+
+Mutant 105 opens trace bank 0's write hold under scan_en. It changes nothing at the chip's ports that a
+bench run can see after the reset that must follow a shift on the stitched netlist, so only a look at the
+SRAM write ports during the shift catches it (``runs/mutants.rst``, section "Mutant 105"). A checker bound
+to the macros caught it, but sign-off's design check rejects a bench that reaches inside the design.
+
+The fix puts the check into the SRAMs' own simulation models. ``tb/models`` holds a model of each kit SRAM
+type, named under ``[[macro]]``, that behaves as the kit's and reports every write port edge while the
+bench's package holds scan_en high. The ``test_mode`` run then fails on mutant 105::
+
+   BENCH FAIL 1788.3 ns [SRAM writes held in scan shift] trc_chip_tb.dut.u_core.u_packer.g_bank[0].u_ram.
+   u_macro: SRAM write at a clock edge with scan_en high
+
+``make sram-models`` compares the models with the kit's on random traffic, and its fault target fails on
+a write-through without its mask. The whole run of ``make signoff`` at ``a9851ab`` on the clean
+checkout's eco-9 build ended ``SIGNOFF PASS`` with these models in every simulation.
+
+=================================== ====================== ======================
+Figure                              ``366042f``            ``a9851ab``
+=================================== ====================== ======================
+Control draw caught                 18 of 20               19 of 20
+Survivors                           105, 108               108 (argued equivalent)
+gatesim                             24 of 24               24 of 24
+Power on the workload (mW)          61.93                  61.93
+=================================== ====================== ======================
+
+Mutant 108 stays a survivor in the tool's count, since its proof does not finish. The models are compared
+with the kit's at three seeds of random traffic, not proved equal.

@@ -274,7 +274,8 @@ not reach inside the design::
 
 The checker is therefore not in the bench, and mutant 105 survives. The command lets a macro's own model
 read variables in a package of the bench (``[[macro]]`` model), so the same check could live in a model of
-each kit SRAM. That needs a memory model of our own in place of the kit's and has not been written.
+each kit SRAM. Those models were written later, and the bench now catches mutant 105 (section "SRAM models
+of the bench").
 
 Mutant 108
 ----------
@@ -347,4 +348,76 @@ test_mode     0.4       42
 Not checked: the clock gates' pass-through under scan_en and the reset bypass of the core_clk and rd_clk
 domains have no effect at the ports that the RTL and the stitched netlist share. The first is covered on
 the netlist by the scan shift simulation, and the second by nothing. The write hold of the trace banks and
-the signature store is checked only on the final netlist, by the scan shift simulation (see mutant 105).
+the signature store was then checked only on the final netlist, by the scan shift simulation (see mutant
+105). The bench's SRAM models below check it in every run since.
+
+SRAM models of the bench
+========================
+
+The bench now simulates the nine SRAMs on models of its own, ``tb/models``, one for each kit macro type,
+named under ``[[macro]]`` in ``signoff/trc_chip.toml``. Each behaves as the kit's functional model and in
+addition reports every write port edge that comes while the bench holds scan_en high. The bench package
+``trc_tb_status`` (``tb/trc_tb_status.sv``) holds scan_en, which the bench drives onto the chip's pad, and
+the check that the models call. It fails the run on an edge whose port is selected and writing, and
+counts the edges on which a port is selected and neither writing nor reading, which only the hold gives.
+The ``test_mode`` run fails if the shift held no write, so that it cannot pass without exercising the
+hold. The models read only the package and the pins of their own macro, so the bench stays outside the
+design, and the same models serve the RTL and both netlists because the macro types and pins are the
+same in each.
+
+How far the models follow the kit's
+-----------------------------------
+
+``make sram-models`` runs both model sets in Icarus on the same random traffic, with the BIST port taking
+over at random, masks of all ones, all zeros or random bits, and addresses mostly within 16 words so that
+reads find written words. The two ports of the two-port macro run at 10 and 14 ns with edges that never
+meet, since the kit's model leaves the order of two same-time writes to one word to the simulator. The
+traces of the outputs must agree line for line at three seeds::
+
+   seed 1   34287 lines   30372 known  PASS
+   seed 2   34287 lines   30312 known  PASS
+   seed 3   34287 lines   30269 known  PASS
+   SRAM MODELS PASS
+
+``make sram-models-fault`` drops the bit mask from the single-port model's write-through, and the check
+then fails at every seed, from line 15, 5 and 5. Not compared: unknown values on the BIST enable and on
+the clocks, and two ports writing one word on the same edge. The chip ties the BIST pins low, and port A
+of each two-port macro only reads.
+
+Run and figures
+---------------
+
+We ran ``signoff run signoff/trc_chip.toml --only design,bench,coverage,mutants,gatesim -j 8`` on the
+bench of ``a9851ab`` (folder ``build/signoff/m105_function``, the final database's netlist for the
+gate-level check). Every check passed, and mutant 105 is caught in ``test_mode``::
+
+   PASS  gatesim      24 of 24 items passed, 274 s
+   PASS  mutants      2 of 2 items passed, 398 s
+           note: survivor 108 (control): rtl/trc_dict.sv:395: u_core.u_dict.tok_length[2] stuck at 1
+
+   105,control,caught,"test=test_mode,read_period_ns=8.8","rtl/trc_sram_1p_512x64.sv:16: '~scan_en' stuck
+   at 1 in 'write_enable & ~scan_en', in the logic of u_core.u_packer.g_bank[0].u_ram.write_active"
+   BENCH FAIL 1788.3 ns [SRAM writes held in scan shift] trc_chip_tb.dut.u_core.u_packer.g_bank[0].u_ram.
+   u_macro: SRAM write at a clock edge with scan_en high
+
+The ``test_mode`` run saw 442 write port edges in the shift on the RTL, 10 of them held. On the
+synthesized netlist it saw 11 held writes from each of the four starts, and on the final netlist 16 to
+26, with no write on either. In the table,
+before is the whole sign-off run of eco-9 on ``366042f`` (clean checkout).
+
+================================= ====================== ======================
+Figure                            Before (``366042f``)   After (``a9851ab``)
+================================= ====================== ======================
+General draw caught               30 of 30               30 of 30
+Control draw caught               18 of 20               19 of 20
+Survivors                         105, 108               108 (equivalent)
+Lines covered                     877 of 879             877 of 879
+Branches covered                  382 of 388             382 of 388
+gatesim                           24 of 24               24 of 24
+``rtl_simulation_s``              16.1 s                 17.9 s
+================================= ====================== ======================
+
+The bench is otherwise unchanged, and the draw is the same, since it follows the RTL's text. The extra
+1.8 s of bench time is within the run-to-run spread on this machine noted above. Mutant 108 stays, argued
+equivalent above.
+
