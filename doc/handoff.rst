@@ -351,7 +351,8 @@ Known weaknesses
   The file equalled those of the three runs that ended cleanly, and the error did not come back. make stops
   on it, so a repeat of ``make handoff`` is the remedy.
 
-Mutant 105 (a trace bank's write hold under ``scan_en``) survives the bench. A checker bound to the SRAMs
-caught it in a scratch copy of the bench, but sign-off's design check forbids a bench that reaches inside
-the design, so the scan shift simulation checks that hold on the final netlist instead. The parser
-queue's room rests on the traffic rates with about one word of margin (``runs/mutants.rst``).
+The bench simulates the SRAMs on models of its own (``tb/models``), which behave as the kit's models and
+fail a run on any SRAM write while scan_en is high. The bench therefore catches mutant 105 (a trace bank's
+write hold under ``scan_en``), and the scan shift simulation checks the same hold on the final netlist.
+``make sram-models`` compares the models with the kit's on random traffic. The parser queue's room rests
+on the traffic rates with about one word of margin (``runs/mutants.rst``).

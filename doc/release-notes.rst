@@ -2,6 +2,30 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 hands off the same database as release 1.2, run eco-9, with a bench that catches mutant 105.
+It is the commit of main tagged ``v1.3``. ``make signoff`` at ``a9851ab`` on the clean checkout's build ended ``SIGNOFF
+PASS trc_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, our own checks
+passing with it, and the release run (``signoff run --release``) on the same build ended
+``SIGNOFF PASS trc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults``. Nothing is open in ``signoff/pending``.
+
+What changed since 1.2:
+
+- The bench simulates the SRAMs on models of its own, which behave as the kit's models and fail a run on
+  any SRAM write edge while scan_en is high. The ``test_mode`` run now catches mutant 105 (trace bank 0's
+  write hold stuck open), and the control draw catches 19 of 20 mutants. The last survivor, 108, is argued
+  equivalent in ``runs/mutants.rst``.
+- ``make sram-models`` compares the bench's SRAM models with the kit's on random traffic, and CI runs it
+  with its fault target.
+
+The database, GDS and hand-off views are unchanged, with the checksums of release 1.2, and the sign-off
+figures in ``runs/signoff.csv`` are the same. The excerpts in ``doc/signoff`` come from the new whole run.
+
+What is open in 1.3: no check and no target. The known weaknesses stand in the README and the hand-off
+note.
+
 Release 1.2
 ===========
 

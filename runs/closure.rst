@@ -749,9 +749,20 @@ Standard-cell area (um2)            1,562,146              1,562,235
 Power on the workload (mW)          61.87                  61.93
 =================================== ====================== ======================
 
-Setup lost 6 ps at the slow corner, which we have not traced to a path; the new branch loads
-``clknet_2_0_0``, which drives a quarter of the register tree. Not run on eco-9: the offset sweep's re-extraction of a rebuilt branch, which no
-round has run.
+Setup lost 6 ps at the slow corner. The worst path is the same on both databases, from
+``u_core.u_dict.rdata_q[81]`` to the clock gate of dictionary set 188, and only its launch clock moved.
+The new branch buffer's input hangs on ``clknet_2_0_0``, the register tree's quarter that clocks
+``rdata_q``, so ``clkbuf_2_0_0_core_clk_core_regs`` drives 7 loads in place of 6 and 211.5 fF in place of
+195.8 fF. From the slow-corner setup reports of the whole sign-off runs on eco-8 and on eco-9 (the
+latter the clean checkout's run at ``a9851ab``)::
+
+   eco-8   6  195.8252    0.0973    0.2081    2.1410 ^ clkbuf_2_0_0_core_clk_core_regs/X (sg13g2_buf_16)
+   eco-9   7  211.5121    0.1034    0.2131    2.1459 ^ clkbuf_2_0_0_core_clk_core_regs/X (sg13g2_buf_16)
+
+The buffer's delay grows by 5 ps, its slower edge adds 1.5 ps in the stages below, and the path's arrival
+at the gate moves from 9.9324 to 9.9389 ns against the same required time. The capture clock comes down
+another branch and does not move. Not run on eco-9: the offset sweep's re-extraction of a rebuilt branch,
+which no round has run.
 
 Tests: the last control survivor
 ================================

@@ -17,7 +17,8 @@ RAM in a column under the north edge on the east side, the pad ring around the c
 
 The design is signed off and every target of our own is met. `make signoff` on a clean checkout ended
 `SIGNOFF PASS`, and our target check passed every target on the same database, all thirteen macro clock
-pins within their offset windows among them. This is release 1.2.
+pins within their offset windows among them. The bench catches every mutant of both draws but one that
+is argued equivalent. This is release 1.3.
 
 RTL freeze is declared at commit `d296596` (one clock gate per dictionary set); an RTL change after it
 needs a reason from a report, a review or a failing test, named in its commit. The outline was fixed at
@@ -28,30 +29,35 @@ The final database is `build/flow/final.odb`, run eco-9. `make` builds it from s
 four post-route repairs in turn (`ECO_PASSES = 1 2 3 4`), each on the one before's extracted routes, with
 6 flow threads. The first three give eco-5, eco-7 and eco-8 as before, and the fourth gives way1 and way3
 A_CLK a clock branch of their own. The GDS is filled by `flow/fill.py`. The figures below come from the
-clean checkout's runs at commit `13966b3` (section "Clean checkout"). The closure work is recorded by
-class in `runs/closure.rst` and the runs in `runs/runs.rst`.
+clean checkout's runs at commit `a9851ab` on the build that it made at `13966b3` (section "Clean
+checkout"). The closure work is recorded by class in `runs/closure.rst`, the runs in `runs/runs.rst` and
+the mutation runs in `runs/mutants.rst`.
 
 What closed in this round:
 
-- Offsets. The routed branch of `clknet_3_1_0` to the A_CLK pin buffers of way1 and way3 ran about 830 um
-  round way1's east end and arrived 92 ps after its driver at slow, so both pins sat 2 and 6 ps past their
-  window at fast whatever their buffer size. The fourth repair hangs the two pin buffers on a new
-  `sg13g2_buf_16` beside the driver of `clknet_2_0_0`. All thirteen pins now lie within 150 ps of their
-  plan at both corners (way1 and way3 at -0.009 and -0.007 ns at fast, against a window that ends at 0).
-- Post-route repair from a used build folder. Each pass now deletes the unrouted net lists of earlier
-  passes and runs. A stale list from an earlier run's third pass had stopped a rerun's first routing round.
-- The whole flow from an empty build folder to eco-9's GDS, and its sign-off on a clean checkout.
+- Mutant 105, trace bank 0's write hold under scan_en stuck open. The bench now simulates the nine SRAMs
+  on models of its own (`tb/models`, named under `[[macro]]` in `signoff/trc_chip.toml`). They behave as
+  the kit's functional models and fail a run on any SRAM write edge while the bench holds scan_en high,
+  reading scan_en from a package of the bench, so the bench does not reach inside the design. The
+  `test_mode` run now catches the mutant, and the control draw catches 19 of 20. The last survivor, 108,
+  is argued equivalent in `runs/mutants.rst`.
+- `make sram-models` runs the bench's models and the kit's on the same random traffic and requires equal
+  output traces at three seeds. Its fault target drops the bit mask from a write-through and must fail.
 
-### Release 1.2 and hand-off views
+The database, the GDS and the hand-off views are those of release 1.2.
 
-This is release 1.2, the commit of main tagged `v1.2`. The release run, `signoff run
-signoff/trc_chip.toml --release` on the clean checkout's final database and GDS, ended `SIGNOFF PASS
-trc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Nothing is open in `signoff/pending`. Releases 1.0 (eco-5, not signed off) and 1.1 (eco-8, signed off
-with two offset pins open) stay in `doc/release-notes.rst`.
+### Release 1.3 and hand-off views
+
+This is release 1.3, the commit of main tagged `v1.3`. The release run, `signoff run
+signoff/trc_chip.toml --release` at `a9851ab` on the clean checkout's final database and GDS, ended
+`SIGNOFF PASS trc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Nothing is open in `signoff/pending`. Releases 1.0 (eco-5, not signed off), 1.1 (eco-8,
+signed off with two offset pins open) and 1.2 (eco-9, with mutant 105 surviving the bench) stay in
+`doc/release-notes.rst`.
 
 `make handoff` wrote the views from the final database (run eco-9, database sha256 `3901ae55...2d16`)
-at commit `366042f` on the clean checkout's build. `doc/handoff.rst` describes each view and how it is made, and
-`doc/signoff` holds short excerpts of the whole run's reports.
+at commit `366042f` on the clean checkout's build, for release 1.2. Release 1.3 changes none of their
+inputs, and their checksums below still hold for that build. `doc/handoff.rst` describes each view and
+how it is made, and `doc/signoff` holds short excerpts of the reports of the whole run at `a9851ab`.
 
 | View | Contents | sha256 |
 |---|---|---|
@@ -87,7 +93,7 @@ clock and area figures our target check (`make check-targets`) on the same datab
 | Hold and delay cells | under 8% of cell area | 0.88% | met |
 | Power on the workload | reported | 61.93 mW at typical | reported |
 | IR drop per rail | within 3% | VDD 0.40%, VSS 0.35% | met |
-| Bench run time | under 40 s for all runs | 16.1 s (`rtl_simulation_s` of the whole run) | met |
+| Bench run time | under 40 s for all runs | 21.1 s (`rtl_simulation_s` of the whole run) | met |
 
 Planned against achieved offsets, generated by `make offset-table` on the final database
 (`doc/offset_table.md`, ns):
@@ -122,15 +128,20 @@ flow threads:
   came out byte-identical to the first checkout's, eco-9 included, in 3 h 36 min of flow. Its GDS equals
   the first checkout's in every record but the library and structure time stamps (3 h 59 min from the
   clone to the GDS). Its sign-off run was not made, since its database is the one signed off.
+- The first checkout, pulled to `a9851ab` (the bench's SRAM models), ran `make signoff` once more. No
+  flow input had changed, so make ran only the sign-off and our own checks on the same database and GDS.
+  The whole run ended `SIGNOFF PASS trc_chip: 29 passed; not applicable: frozen, rebuilt, levels,
+  faults, record` with `runs/signoff.csv` unchanged, and every own check and fault target passed,
+  `sram-models` among them. The release run on the same build ended `SIGNOFF PASS trc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
 
 The sign-off runs of `make signoff` use `--record`, so the record check is not applicable there (it
 writes `runs/signoff.csv` rather than compare with it), and the release run compares with that record.
 
 ### Sign-off
 
-The whole sign-off run of `make signoff` (folder `build/signoff/trc_chip` of the clean checkout) passed
-lock, design, size, bench, structure, crossings, equiv, coverage, mutants, gatesim (24 items on the
-synthesized and the final netlist), rtl, placement, macros, grid, routing, antenna, power, ir, drc (main
+The whole sign-off run of `make signoff` at `a9851ab` (folder `build/signoff/trc_chip` of the clean
+checkout) passed lock, design, size, bench, structure, crossings, equiv, coverage, mutants, gatesim (24
+items on the synthesized and the final netlist), rtl, placement, macros, grid, routing, antenna, power, ir, drc (main
 rules and density, no violation), lvs (25 items), corners, parasitics, slack, clocks, electrical, sdc,
 constrained, exceptions and goals. Frozen, rebuilt, levels and faults had nothing to judge, and the
 record was written rather than compared. Its figures line:
@@ -140,7 +151,9 @@ record was written rather than compared. Its figures line:
 
 The timing figures of the run: setup +0.262 ns (func, slow), +2.578 ns (shift, slow); hold +0.033 ns
 (func, fast), +0.045 ns (shift, fast); worst clock pin slew 127 ps at typical; `rtl_simulation_s`
-16.1 s.
+21.1 s (16.1 s in the run at `13966b3` on the kit's SRAM models, and the same runs vary by up to half
+from one run to the next on this machine). Its mutation check caught 30 of 30 in the general draw and 19 of 20 in control
+logic, mutant 105 among them.
 
 The configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of
 over 10,000 cells does; the main rules and density stay.
@@ -148,8 +161,8 @@ over 10,000 cells does; the main rules and density stay.
 Our own checks in the same `make signoff`, on the same database: the target check (every target passed),
 the floorplan check, the scan chain check, the scan shift simulation of all twelve chains on the final
 netlist with the write enables of all nine SRAMs (`make scan-shift`), and the four-state reset simulation
-on the RTL and on the final netlist (`make reset-sim`, `reset-sim-final`). Every fault target failed its
-check as it must.
+on the RTL and on the final netlist (`make reset-sim`, `reset-sim-final`), and the comparison of the
+bench's SRAM models with the kit's (`make sram-models`). Every fault target failed its check as it must.
 
 Known weaknesses:
 
@@ -162,11 +175,11 @@ Known weaknesses:
 - The clock step's estimate of a pin whose buffer keeps its size reads a few ps early, a bypassed branch
   comes out later than estimated (which needs the third repair), and the fourth repair's branch step is
   written for the two pins of this database, not found by a search.
-- Mutant 105 (a trace bank's write hold under scan_en) survives the bench. A checker bound to the SRAMs
-  caught it in a scratch bench, but sign-off's design check forbids a bench that reaches inside the
-  design, so it was not kept. The scan shift simulation checks that hold on the final netlist for all
-  nine SRAMs. A model of each SRAM of our own, reading a bench package variable, is the way left open.
-  Mutant 108 is equivalent, argued in `runs/mutants.rst`.
+- Every simulation of sign-off (bench, mutants, gatesim, power) now uses the bench's SRAM models in place
+  of the kit's. `make sram-models` compares the two on random traffic at three seeds, which is evidence
+  and not a proof, and it does not drive unknown BIST enables or two writes to one word on the same edge.
+- Mutant 108 survives the bench and is argued equivalent in `runs/mutants.rst`, since the tool's proof
+  does not finish.
 - The parser queue's room rests on the traffic rates with about one word of margin, and fails if rd_clk
   runs faster than about 16 ns.
 - The port table says scan_en acts only while test_mode is high; the RTL and netlist act on it whatever
@@ -185,7 +198,8 @@ Known weaknesses:
 | `spec/` | the specification, unit interfaces, timing and floorplan derivation, model notes |
 | `doc/` | interface note, design review table, layout pictures |
 | `rtl/` | SystemVerilog, one module per file, top `trc_chip` |
-| `tb/` | the self-checking bench and its own reference model |
+| `tb/` | the self-checking bench, its own reference model and its SRAM models |
+| `checks/` | our own simulation checks: scan shift, four-state reset, SRAM models |
 | `model/` | Python reference model and decoder, Murphi models |
 | `constraints/` | the SDC for modes `func` and `shift` |
 | `flow/` | synthesis settings and the Tcl stages of the physical flow |
@@ -195,7 +209,7 @@ Known weaknesses:
 ## Building
 
 The tools are the ones installed on the project's machines: OpenROAD-flow-scripts with the IHP SG13G2
-platform, Yosys with read_slang, Verilator, OpenROAD, KLayout, Python 3 with pytest, and the `signoff`
+platform, Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout, Python 3 with pytest, and the `signoff`
 command, which is the project's sign-off. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
@@ -212,6 +226,7 @@ command, which is the project's sign-off. `make model` also needs Debian's `rumu
 | `make offset-table`, `offset-sweep` | planned against achieved offsets and the offset sweep, into `doc/` and `spec/` |
 | `make handoff-excerpts` | short excerpts of a sign-off run's reports into `build/handoff/reports` |
 | `make scan-shift`, `reset-sim`, `reset-sim-final` | scan shift simulation of every chain with the SRAMs' write hold, four-state reset simulation on the RTL and on the final netlist |
+| `make sram-models` | the bench's SRAM models against the kit's on random traffic |
 | `make place-groups` | worst placed path of each timing group |
 | `make bench` | all bench runs in Verilator |
 | `make model-test` | reference model tests |
@@ -219,9 +234,10 @@ command, which is the project's sign-off. `make model` also needs Debian's `rumu
 | `make ci` | what CI runs |
 
 The test command that CI runs is `make ci`: the reference model tests, `signoff run signoff/trc_chip.toml
---only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and the early
-sign-off on the placed database. The own checks with a fault target (`place-check-fault`,
-`scan-check-fault`, `check-targets-fault`, `scan-shift-fault`, `scan-shift-hold-fault`, `reset-sim-fault`,
-`reset-sim-final-fault`, `gds-check-fault`) pass only when the check fails on a planted fault.
+--only lock,design,bench,coverage,mutants`, the SRAM model comparison and its fault target, the flow through
+placement, the floorplan check and the early sign-off on the placed database. The own checks with a fault
+target (`place-check-fault`, `scan-check-fault`, `check-targets-fault`, `scan-shift-fault`,
+`scan-shift-hold-fault`, `reset-sim-fault`, `reset-sim-final-fault`, `sram-models-fault`,
+`gds-check-fault`) pass only when the check fails on a planted fault.
 
 `build/` holds every result and is not part of the repository.
