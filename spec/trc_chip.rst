@@ -31,7 +31,7 @@ probe_data     in    probe_clk  32-bit vector or configuration word; bits 11:0 a
 core_clk       in    -          core clock, 115 MHz (8.695 ns)
 rst_n          in    async      chip reset, active low
 test_mode      in    static     1 selects scan test; 0 in functional use
-scan_en        in    static     scan shift enable, used only while test_mode is 1
+scan_en        in    static     scan shift enable, raised only with test_mode 1; low in functional use
 rd_clk         in    -          readout clock, 50 MHz, from the host
 rd_rdy         in    rd_clk     the host takes a beat in this cycle
 rd_valid       out   rd_clk     a beat is on rd_data
@@ -458,4 +458,5 @@ Scan and test
 With test_mode high, resets bypass their synchronizers, probe_data[k] is the scan input and rd_data[k] the
 scan output of chain k for k < 12, and scan_en selects shift. The twelve chains are nine in core_clk, two in
 probe_clk and one in rd_clk. Clock gates pass the clock while scan_en is high, and SRAM writes are held off
-while scan_en is high.
+while scan_en is high. Both act on scan_en alone, whatever the level of test_mode, so a board must hold
+scan_en low in functional use.

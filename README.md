@@ -178,12 +178,11 @@ Known weaknesses:
 - Every simulation of sign-off (bench, mutants, gatesim, power) now uses the bench's SRAM models in place
   of the kit's. `make sram-models` compares the two on random traffic at three seeds, which is evidence
   and not a proof, and it does not drive unknown BIST enables or two writes to one word on the same edge.
+  The models write out the port logic once for each port, three times in all.
 - Mutant 108 survives the bench and is argued equivalent in `runs/mutants.rst`, since the tool's proof
   does not finish.
 - The parser queue's room rests on the traffic rates with about one word of margin, and fails if rd_clk
   runs faster than about 16 ns.
-- The port table says scan_en acts only while test_mode is high; the RTL and netlist act on it whatever
-  test_mode is.
 - Scan chains hold 1,135 flops against the plan's 700 or so, and capture cycles (test_mode 1, scan_en 0)
   are in no constrained mode.
 - 13 leaf buffers of the core_clk tree drive nothing, left from taking the macro pins off the tree.
