@@ -125,7 +125,8 @@ foreach group {core_registers probe_registers rd_pointer_stages rd_data_register
 set_max_delay 8.695 -ignore_clock_latency -from $probe_registers -to $core_registers
 set_false_path -hold -from $probe_registers -to $core_registers
 
-# Gray read pointer of the probe FIFO into its probe_clk synchronizer, bounded by the smaller period.
+# Gray read pointer of the probe FIFO and the core domain's reset state into their probe_clk synchronizers,
+# bounded by the smaller period.
 set_max_delay 8.695 -ignore_clock_latency -from $core_registers -to $probe_registers
 set_false_path -hold -from $core_registers -to $probe_registers
 

@@ -7,10 +7,10 @@ CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ICARUS := iverilog -g2012 -DFUNCTIONAL
 
 .PHONY: checks scan-shift scan-shift-fault scan-shift-hold-fault reset-sim reset-sim-fault reset-sim-final reset-sim-final-fault \
-	sram-models sram-models-fault
+	sram-models sram-models-fault trigger-wrap trigger-wrap-fault
 
 checks: scan-shift scan-shift-fault scan-shift-hold-fault reset-sim reset-sim-fault reset-sim-final reset-sim-final-fault \
-	sram-models sram-models-fault
+	sram-models sram-models-fault trigger-wrap trigger-wrap-fault
 
 # KIT MODELS
 # The flop models get a 0.1 ns output delay in a copy. With zero delay a flop behind a deeper clock buffer
@@ -228,3 +228,36 @@ sram-models-fault:
 	test "$$(cat $(SRAM_MODELS_FAULT_BUILD)/status)" = 1
 	test "$$(grep -c 'FAIL$$' $(SRAM_MODELS_FAULT_BUILD)/results)" = $(words $(SRAM_MODELS_SEEDS))
 	@echo "the SRAM model check failed on the unmasked write-through as it must"
+
+# TRIGGER WRAP
+# VECTOR_COUNT wraps past 2^32 vectors, which only a unit simulation of the trigger can reach. Icarus does not
+# take the unit's concurrent assertion, so assertions are left out here; the bench runs them.
+TRIGGER_WRAP_RTL ?= rtl/trc_trigger.sv rtl/trc_clock_gate.sv
+TRIGGER_WRAP_TIMEOUT := 60
+TRIGGER_WRAP_BUILD := $(CHECKS_BUILD)/trigger_wrap
+TRIGGER_WRAP_FAULT_BUILD := $(CHECKS_BUILD)/trigger_wrap_fault
+
+trigger-wrap: $(CHECKS_CELLS)
+	rm -rf $(TRIGGER_WRAP_BUILD)
+	mkdir -p $(TRIGGER_WRAP_BUILD)
+	$(call icarus_compile,$(TRIGGER_WRAP_BUILD),trigger_wrap_tb,checks/trigger_wrap/trigger_wrap_tb.sv $(TRIGGER_WRAP_RTL),-gno-assertions)
+	$(call icarus_run,$(TRIGGER_WRAP_BUILD),trigger_wrap_tb,$(TRIGGER_WRAP_TIMEOUT))
+	test "$$(cat $(TRIGGER_WRAP_BUILD)/status)" = 0
+	grep -qx 'TRIGGER WRAP PASS' $(TRIGGER_WRAP_BUILD)/simulation.log
+
+# The counter saturates again in a copy of the trigger. The target passes only when the check reports the
+# saturated VECTOR_COUNT.
+trigger-wrap-fault: $(CHECKS_CELLS)
+	rm -rf $(TRIGGER_WRAP_FAULT_BUILD)
+	mkdir -p $(TRIGGER_WRAP_FAULT_BUILD)/rtl
+	cp $(TRIGGER_WRAP_RTL) $(TRIGGER_WRAP_FAULT_BUILD)/rtl/
+	sed -E -i "s/^( *)vector_count <= vector_count \+ 32'd1;/\1if (vector_count != '1) vector_count <= vector_count + 32'd1;/" \
+	  $(TRIGGER_WRAP_FAULT_BUILD)/rtl/trc_trigger.sv
+	! cmp -s rtl/trc_trigger.sv $(TRIGGER_WRAP_FAULT_BUILD)/rtl/trc_trigger.sv
+	$(call icarus_compile,$(TRIGGER_WRAP_FAULT_BUILD),trigger_wrap_tb,checks/trigger_wrap/trigger_wrap_tb.sv \
+	  $(addprefix $(TRIGGER_WRAP_FAULT_BUILD)/rtl/,$(notdir $(TRIGGER_WRAP_RTL))),-gno-assertions)
+	$(call icarus_run,$(TRIGGER_WRAP_FAULT_BUILD),trigger_wrap_tb,$(TRIGGER_WRAP_TIMEOUT))
+	test "$$(cat $(TRIGGER_WRAP_FAULT_BUILD)/status)" = 1
+	grep -qx 'TRIGGER WRAP FAIL' $(TRIGGER_WRAP_FAULT_BUILD)/simulation.log
+	grep -Eq '^wrap: VECTOR_COUNT +0xffffffff .*FAIL$$' $(TRIGGER_WRAP_FAULT_BUILD)/simulation.log
+	@echo "the trigger wrap check reported the saturated VECTOR_COUNT as it must"

@@ -8,7 +8,7 @@ FINAL_DATABASE := $(FLOW_BUILD)/final.odb
 
 OWN_CHECKS := check-targets check-targets-fault final-floorplan-check final-scan-check place-check-fault \
 	scan-check-fault scan-shift scan-shift-fault scan-shift-hold-fault reset-sim reset-sim-fault reset-sim-final reset-sim-final-fault \
-	sram-models sram-models-fault
+	sram-models sram-models-fault trigger-wrap trigger-wrap-fault
 
 .PHONY: signoff own-checks final-floorplan-check final-scan-check
 

@@ -464,6 +464,18 @@ def test_comparators_and_pre_count():
     assert capture.header["status"] & 0x17 == 0x13
 
 
+def test_vector_count_wraps_and_pre_count_holds_past_the_wrap():
+    # The counts are placed just short of the wrap, since 2^32 vectors take too long to send
+    start_count = MASK32 - 15
+    chip = start(registers={**trigger_on(31), PRE_COUNT: MASK32 - 7, POST_COUNT: 1000})
+    chip.vector_count = start_count
+    chip.captured_count = start_count
+    chip.run(vector_beats([31 if i == 30 else i + 100 for i in range(40)]))
+    assert chip.vector_count == 0x18
+    assert chip.trigger_index == 0x0E
+    assert chip.triggered and chip.state == POST_TRIGGER
+
+
 def test_stop_right_after_arm_sends_empty_segment():
     chip = start()
     capture = finish(chip)

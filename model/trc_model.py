@@ -741,6 +741,7 @@ class Chip:
         self.coder.arm()
         self.signatures.arm(self.window)
         self.vector_count = 0
+        self.captured_count = 0
         self.trigger_index = MASK32
         self.occurrences = [0] * N_TRIG
         self.triggered = False
@@ -756,13 +757,16 @@ class Chip:
             self.drop_count = saturate(self.drop_count + 1, 32)
             return
 
+        # VECTOR_COUNT wraps, but PRE_COUNT is held against every vector captured since the arm
         index = self.vector_count
+        eligible = self.captured_count >= self.pre_count
         self.vector_count = (self.vector_count + 1) & MASK32
+        self.captured_count += 1
         self.captured.append((index, vector))
         self.signatures.take(vector, self.window)
 
         fired = False
-        if self.state == CAPTURE and index >= self.pre_count:
+        if self.state == CAPTURE and eligible:
             for k in range(N_TRIG):
                 if vector & self.mask[k] == self.value[k] & self.mask[k]:
                     self.occurrences[k] = saturate(self.occurrences[k] + 1, 16)

@@ -20,6 +20,7 @@ module trc_core #(parameter int N_TRIG = 4) (
   logic        read_busy;
   logic        overflow_event;
   logic        packet_error_event;
+  logic [7:0]  packet_error_amount;
 
   // REGISTERS
   logic                    arm_command;
@@ -108,8 +109,9 @@ module trc_core #(parameter int N_TRIG = 4) (
     .read_address       (read_address),
     .read_count         (read_count),
     .read_busy          (read_busy),
-    .overflow_event     (overflow_event),
-    .packet_error_event (packet_error_event)
+    .overflow_event      (overflow_event),
+    .packet_error_event  (packet_error_event),
+    .packet_error_amount (packet_error_amount)
   );
 
   trc_regs #(.N_TRIG(N_TRIG)) u_regs (
@@ -125,6 +127,7 @@ module trc_core #(parameter int N_TRIG = 4) (
     .read_busy          (read_busy),
     .overflow_event     (overflow_event),
     .packet_error_event (packet_error_event),
+    .packet_error_amount (packet_error_amount),
     .drop_event         (drop_event),
     .arm_ignored_event  (arm_ignored_event),
     .state              (state),
@@ -294,7 +297,19 @@ module trc_core #(parameter int N_TRIG = 4) (
   );
 
   // CHECKS
-  // A vector loaded from F into T is in TOK exactly five cycles after it was in F.
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) tok_valid == $past(f_vector_valid && capture_enable, 5));
+  // A vector loaded from F into T is in TOK exactly five cycles after it was in F. The load history is
+  // held in registers that reset clears, because $past would reach back across a reset during which
+  // core_clk was stopped. Synthesis removes them with the assertion.
+  logic [4:0] load_history;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      load_history <= '0;
+    end else begin
+      load_history <= {load_history[3:0], f_vector_valid & capture_enable};
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) tok_valid == load_history[4]);
 
 endmodule

@@ -18,7 +18,8 @@ module trc_probe_parser (
   output logic        read_request,
   output logic [7:0]  read_address,
   output logic [3:0]  read_count,
-  output logic        packet_error_event
+  output logic        packet_error_event,
+  output logic [7:0]  packet_error_amount
 );
 
   localparam int QUEUE_DEPTH = 32;
@@ -157,6 +158,37 @@ module trc_probe_parser (
     end
   end
 
+  // ERROR COUNTS
+  // A discard is counted in packet order. Errors since the last committed packet are held here, and the
+  // next header pushed carries them in its ignored bits 23:16, to be counted when that packet applies.
+  // With no packet behind them they are counted once every committed packet has applied. The queue
+  // drains within about 300 cycles and a discard takes at least two probe cycles, so fewer than 255
+  // errors can be held and the saturation is never reached.
+  logic [7:0]  held_errors;
+  logic [8:0]  errors_before_sum;
+  logic [7:0]  errors_before;
+  logic [9:0]  held_sum;
+  logic [31:0] push_data;
+  logic        release_held;
+  logic        head_ready;
+
+  assign errors_before_sum = {1'b0, held_errors} + {8'd0, discard_open};
+  assign errors_before = errors_before_sum[8] ? 8'hFF : errors_before_sum[7:0];
+  assign push_data = push_header ? {beat_data[31:24], errors_before, beat_data[15:0]} : beat_data;
+
+  assign held_sum = {2'd0, held_errors} + {9'd0, discard_open} + {9'd0, packet_complete & ~packet_good};
+  assign release_held = (held_errors != 8'd0) & ~packet_open & ~config_beat & ~head_ready & ~read_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_errors <= '0;
+    end else if ((packet_complete && packet_good) || release_held) begin
+      held_errors <= '0;
+    end else begin
+      held_errors <= (held_sum > 10'd255) ? 8'hFF : held_sum[7:0];
+    end
+  end
+
   // QUEUE ENTRIES
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic queue_clk;
@@ -171,39 +203,16 @@ module trc_probe_parser (
     logic [32:0] queue_register;
 
     always_ff @(posedge queue_clk) begin
-      queue_register <= {push_header, beat_data};
+      queue_register <= {push_header, push_data};
     end
 
     assign queue[i] = queue_register;
   end
 
-  // ERROR EVENTS
-  // A start mark can close an unfinished packet and end a bad one in the same cycle. The second event
-  // then waits a cycle. A cycle with two events always leaves no packet open, so one waiting slot is enough.
-  logic discard_complete;
-  logic discard_both;
-  logic error_waiting;
-
-  assign discard_complete = packet_complete & ~packet_good;
-  assign discard_both = discard_open & discard_complete;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      packet_error_event <= 1'b0;
-      error_waiting <= 1'b0;
-    end else begin
-      packet_error_event <= discard_open | discard_complete | error_waiting;
-      error_waiting <= discard_both | (error_waiting & (discard_open | discard_complete));
-    end
-  end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !(error_waiting && discard_both));
-
   // APPLY
   // Nothing leaves the queue while trc_regs is still taking the registers of an accepted read, so a
   // later write never changes a value that the read has yet to take.
   logic [32:0] head;
-  logic        head_ready;
   logic        pop;
   logic [8:0]  apply_address;
   logic        output_clk;
@@ -219,9 +228,17 @@ module trc_probe_parser (
       reg_write <= 1'b0;
       read_request <= 1'b0;
       reg_address <= '0;
+      packet_error_event <= 1'b0;
+      packet_error_amount <= '0;
     end else begin
       reg_write <= 1'b0;
       read_request <= 1'b0;
+      packet_error_event <= release_held | (pop & head[32] & (head[23:16] != 8'd0));
+      if (release_held) begin
+        packet_error_amount <= held_errors;
+      end else if (pop && head[32]) begin
+        packet_error_amount <= head[23:16];
+      end
       if (pop) begin
         pop_pointer <= pop_pointer + 6'd1;
         if (head[32] && head[28]) begin

@@ -21,7 +21,8 @@ module trc_probe_rx (
   output logic [3:0]  read_count,
   input  logic        read_busy,
   output logic        overflow_event,
-  output logic        packet_error_event
+  output logic        packet_error_event,
+  output logic [7:0]  packet_error_amount
 );
 
   // INPUT REGISTERS, PROBE_CLK
@@ -100,6 +101,32 @@ module trc_probe_rx (
 
   assign beat_end = beat_cfg & ~input_accepted_config;
 
+  // CORE READY
+  // Beats are written only once the core domain is out of reset, so nothing queues behind a core whose
+  // clock is stopped. With every clock running the core leaves reset within two core_clk periods of
+  // rst_n rising, and the flag reaches the write two probe_clk edges later, in time for a beat sampled
+  // on the fourth edge. A packet whose header was dropped stays dropped to its end.
+  logic core_ready;
+  logic packet_admitted;
+  logic beat_write;
+
+  trc_sync u_core_ready_sync (
+    .clk   (probe_clk),
+    .rst_n (probe_rst_n),
+    .d     (core_rst_n),
+    .q     (core_ready)
+  );
+
+  always_ff @(posedge probe_clk or negedge probe_rst_n) begin
+    if (!probe_rst_n) begin
+      packet_admitted <= 1'b0;
+    end else if (beat_valid && beat_start) begin
+      packet_admitted <= core_ready;
+    end
+  end
+
+  assign beat_write = beat_valid & core_ready & (~beat_cfg | beat_start | packet_admitted);
+
   // LOST MARKS
   logic fifo_full;
   logic lost_pending;
@@ -107,7 +134,7 @@ module trc_probe_rx (
   always_ff @(posedge probe_clk or negedge probe_rst_n) begin
     if (!probe_rst_n) begin
       lost_pending <= 1'b0;
-    end else if (beat_valid) begin
+    end else if (beat_write) begin
       lost_pending <= fifo_full;
     end
   end
@@ -122,7 +149,7 @@ module trc_probe_rx (
   trc_probe_fifo #(.WIDTH(36)) u_probe_fifo (
     .write_clk    (probe_clk),
     .write_rst_n  (probe_rst_n),
-    .write_enable (beat_valid),
+    .write_enable (beat_write),
     .write_data   (fifo_write_data),
     .full         (fifo_full),
     .read_clk     (core_clk),
@@ -183,7 +210,8 @@ module trc_probe_rx (
     .read_request       (read_request),
     .read_address       (read_address),
     .read_count         (read_count),
-    .packet_error_event (packet_error_event)
+    .packet_error_event  (packet_error_event),
+    .packet_error_amount (packet_error_amount)
   );
 
 endmodule

@@ -16,6 +16,7 @@ module trc_regs #(
 
   input  logic                        overflow_event,
   input  logic                        packet_error_event,
+  input  logic [7:0]                  packet_error_amount,
   input  logic                        drop_event,
   input  logic                        arm_ignored_event,
 
@@ -224,13 +225,16 @@ module trc_regs #(
   end
 
   // EVENT COUNTERS
-  // An event in the cycle of a CLEAR is counted after it, so the count restarts at one.
+  // An event in the cycle of a CLEAR is counted after it, so the count restarts at its step. The parser
+  // reports the packet errors held behind earlier packets together, so that counter steps by their number.
   logic [2:0]       counter_event;
+  logic [2:0][7:0]  counter_step;
   logic [2:0][31:0] counter_value;
   logic [31:0]      overflow_count;
   logic [31:0]      packet_error_count;
 
   assign counter_event = {drop_event, packet_error_event, overflow_event};
+  assign counter_step = {8'd1, packet_error_amount, 8'd1};
 
   for (genvar c = 0; c < 3; c++) begin : g_counter
     logic counter_clk;
@@ -243,14 +247,17 @@ module trc_regs #(
     );
 
     logic [31:0] counter_register;
+    logic [32:0] counter_sum;
+
+    assign counter_sum = {1'b0, counter_register} + {25'd0, counter_step[c]};
 
     always_ff @(posedge counter_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         counter_register <= '0;
       end else if (clear_command) begin
-        counter_register <= {31'd0, counter_event[c]};
-      end else if (counter_register != '1) begin
-        counter_register <= counter_register + 32'd1;
+        counter_register <= counter_event[c] ? {24'd0, counter_step[c]} : 32'd0;
+      end else begin
+        counter_register <= counter_sum[32] ? '1 : counter_sum[31:0];
       end
     end
 

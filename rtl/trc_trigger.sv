@@ -69,7 +69,10 @@ module trc_trigger #(
   logic [N_TRIG-1:0] counting;
   logic [N_TRIG-1:0] firing;
 
-  assign index_eligible = vector_count >= pre_count;
+  // Past the wrap of vector_count every PRE_COUNT has been reached
+  logic vector_count_wrapped;
+
+  assign index_eligible = vector_count_wrapped | (vector_count >= pre_count);
 
   for (genvar k = 0; k < N_TRIG; k++) begin : g_comparator
     logic        match;
@@ -128,6 +131,10 @@ module trc_trigger #(
   assign arm_start = (state == STATE_DRAIN) & drain_done & (arm_pending | arm_command);
   assign arm_now = ((state == STATE_IDLE) & arm_command) | arm_start;
 
+  // The ignored ARM is reported in the cycle of the state decision, so STATUS shows it with the ARM's
+  // other effects.
+  assign arm_ignored_event = capturing & arm_command & ~stop_now;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state <= STATE_IDLE;
@@ -136,12 +143,10 @@ module trc_trigger #(
       arm_clear <= 1'b0;
       flush_start <= 1'b0;
       drain_start <= 1'b0;
-      arm_ignored_event <= 1'b0;
     end else begin
       arm_clear <= arm_now;
       flush_start <= 1'b0;
       drain_start <= 1'b0;
-      arm_ignored_event <= 1'b0;
 
       case (state)
         STATE_IDLE: begin
@@ -154,8 +159,6 @@ module trc_trigger #(
           // With STOP and ARM in one write the stop acts first, so the arm waits for the drain
           if (arm_command && stop_now) begin
             arm_pending <= 1'b1;
-          end else if (arm_command) begin
-            arm_ignored_event <= 1'b1;
           end
           if (stop_now) begin
             state <= STATE_FLUSH;
@@ -240,10 +243,15 @@ module trc_trigger #(
   always_ff @(posedge vector_count_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       vector_count <= '0;
+      vector_count_wrapped <= 1'b0;
     end else if (arm_now) begin
       vector_count <= '0;
-    end else if (vector_count != '1) begin
+      vector_count_wrapped <= 1'b0;
+    end else begin
       vector_count <= vector_count + 32'd1;
+      if (vector_count == '1) begin
+        vector_count_wrapped <= 1'b1;
+      end
     end
   end
 

@@ -79,15 +79,20 @@ trc_probe_rx
      - pulse: a beat with a lost mark reached F
    * - packet_error_event
      - out
-     - pulse: a packet was discarded
+     - pulse: discarded packets are counted, in packet order
+   * - packet_error_amount[7:0]
+     - out
+     - how many, valid with packet_error_event
 
-F loads the next FIFO entry every cycle that the FIFO is not empty and never waits.
+F loads the next FIFO entry every cycle that the FIFO is not empty and never waits. Beats enter the FIFO
+only while the core domain is out of reset, which the receiver takes from core_rst_n through a two-flop
+synchronizer in probe_clk.
 
 trc_regs
 ========
 
 Inputs are the register access signals of trc_probe_rx, the events ``overflow_event``,
-``packet_error_event``, ``drop_event``, ``arm_ignored_event`` and ``read_dropped`` (internal), the live status
+``packet_error_event`` with ``packet_error_amount[7:0]``, ``drop_event``, ``arm_ignored_event`` and ``read_dropped`` (internal), the live status
 ``state[2:0]``, ``triggered``, ``early_stopped``, ``arm_pending``, the counters ``vector_count[31:0]``,
 ``trigger_index[31:0]`` and ``occurrences[N_TRIG-1:0][15:0]``, and ``response_pop`` from trc_readout.
 
@@ -176,7 +181,7 @@ Inputs: ``f_vector_valid``, ``t_valid``, ``t_vector[31:0]``, the comparator and 
      - pulse: a vector in F was not captured
    * - arm_ignored_event
      - out
-     - pulse
+     - an ARM in capture or post-trigger is ignored, in the cycle of the state decision
    * - state[2:0]
      - out
      - sequencer state as STATUS gives it

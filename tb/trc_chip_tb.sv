@@ -308,8 +308,8 @@ module trc_chip_tb;
     endtask
 
     // REGISTER READS
-    task automatic request_read(logic [7:0] address, int count, output int id, input bit droppable = 1'b0,
-                              input bit must_drop = 1'b0);
+    // Records a read whose header the caller sends.
+    function automatic int open_read(logic [7:0] address, int count, bit droppable = 1'b0, bit must_drop = 1'b0);
       read_request request;
       request = new();
       request.address = address;
@@ -317,9 +317,14 @@ module trc_chip_tb;
       request.droppable = droppable || must_drop;
       request.must_drop = must_drop;
       request.sent_before = sent.size();
-      id = requests.size();
       requests.push_back(request);
-      pending.push_back(id);
+      pending.push_back(requests.size() - 1);
+      return requests.size() - 1;
+    endfunction
+
+    task automatic request_read(logic [7:0] address, int count, output int id, input bit droppable = 1'b0,
+                              input bit must_drop = 1'b0);
+      id = open_read(address, count, droppable, must_drop);
       send_packet({header(OPERATION_READ, count, address)});
     endtask
 
@@ -1072,6 +1077,37 @@ module trc_chip_tb;
       sent = {};
       stop_capture();
       finish_capture(4'b0010, 0);
+
+      // A read one probe cycle after an ignored ARM must see STATUS.arm_ignored with the state it left alone.
+      step = "STATUS right after an ignored ARM";
+      set_comparator(0, 32'hFFFF_FFFF, 32'hC0DE_7777, 16'd1);
+      configure(0, 100000, 6, 32'd1);
+      start_capture(COMMAND_ARM | COMMAND_CLEAR);
+      for (int i = 0; i < 100; i++) send_vector(mixed_vector());
+      expect_status_after_arm(STATE_CAPTURE | 32'h080, "in capture");
+      write_register(REGISTER_CTRL, COMMAND_CLEAR);
+      read_register(REGISTER_STATUS, value);
+      expect_equal(value, STATE_CAPTURE, "STATUS after CLEAR in capture");
+      send_vector(32'hC0DE_7777);
+      for (int i = 0; i < 50; i++) send_vector(mixed_vector());
+      expect_status_after_arm(STATE_POST_TRIGGER | 32'h090, "in post-trigger");
+      for (int i = 0; i < 50; i++) send_vector(mixed_vector());
+      stop_capture();
+      finish_capture(0, -1);
+    endtask
+
+    // The probe and core clocks drift against each other, so the four tries meet the read at different phases.
+    task automatic expect_status_after_arm(logic [31:0] expected, string what);
+      for (int k = 0; k < 4; k++) begin
+        int id;
+        idle(1 + k);
+        send_packet({32'h1100_0002, COMMAND_ARM});
+        id = open_read(REGISTER_STATUS, 1);
+        send_packet({32'h2100_0003});
+        wait_read(id);
+        expect_equal(requests[id].values[0], expected, $sformatf("STATUS one probe cycle after an ARM %s, try %0d", what, k));
+        write_register(REGISTER_CTRL, COMMAND_CLEAR);
+      end
     endtask
 
     // RUN: CAPTURES WITH TRIGGERS, WRAPS AND WINDOWS
@@ -1658,6 +1694,118 @@ module trc_chip_tb;
       expect_packet_errors(errors_expected, "the packet run");
 
       queue_overfill();
+      discard_order();
+    endtask
+
+    // DISCARD ORDER
+    // Sends a read of PRE_COUNT to PACKET_ERROR_COUNT and, after the given cycles without a beat, the bad
+    // packets; the read's eighth value must still be the count before them.
+    task automatic read_before_discards(int spacing, logic [31:0] bad [$], ref int errors, input int added,
+                                        input string what);
+      int id;
+      id = open_read(REGISTER_PRE_COUNT, 8);
+      beat(1'b1, 1'b1, 32'h2800_0004);
+      idle(spacing);
+      foreach (bad[i]) beat(1'b1, 1'b1, bad[i]);
+      idle(1);
+      wait_read(id);
+      expect_equal(requests[id].values[7], errors, $sformatf("PACKET_ERROR_COUNT read just before %s", what));
+      for (int i = 0; i < 4; i++)
+        expect_equal(requests[id].values[i], shadow[REGISTER_PRE_COUNT + i], $sformatf("register 0x%02h read before %s",
+                     REGISTER_PRE_COUNT + i, what));
+      errors += added;
+    endtask
+
+    task automatic discard_order();
+      logic [31:0] value;
+      int errors;
+      int id;
+
+      step = "discard after a read";
+      ready_mode = READY_ALWAYS;
+      read_period = 8.8;
+      idle(ARM_GAP);
+      read_register(REGISTER_PACKET_ERROR_COUNT, value);
+      errors = value;
+      for (int spacing = 1; spacing <= 6; spacing++)
+        read_before_discards(spacing, {32'h0100_0000}, errors, 1, $sformatf("op 0, %0d cycles after it", spacing));
+      read_before_discards(1, {32'h1000_0005}, errors, 1, "count 0");
+      read_before_discards(1, {header(OPERATION_WRITE, 2, REGISTER_POST_COUNT), 32'h0BAD_0001}, errors, 1,
+                           "a short write");
+      read_before_discards(1, {header(OPERATION_READ, 2, 8'hFF)}, errors, 1, "a read past 0xFF");
+
+      // A vector right after a data beat cuts the packet.
+      id = open_read(REGISTER_PRE_COUNT, 8);
+      beat(1'b1, 1'b1, 32'h2800_0004);
+      idle(1);
+      beat(1'b1, 1'b1, header(OPERATION_WRITE, 2, REGISTER_POST_COUNT));
+      beat(1'b1, 1'b1, 32'h0BAD_0002);
+      send_vector(fresh_vector());
+      idle(1);
+      wait_read(id);
+      expect_equal(requests[id].values[7], errors, "PACKET_ERROR_COUNT read just before a packet cut by a vector");
+      errors++;
+
+      // With core_clk stopped the read and four bad packets wait in the FIFO and then reach the parser in
+      // consecutive core cycles, all before the read has taken its eighth register.
+      step = "discards queued behind a read";
+      idle(4);
+      pause_core();
+      id = open_read(REGISTER_PRE_COUNT, 8);
+      beat(1'b1, 1'b1, 32'h2800_0004);
+      idle(1);
+      send_packet({32'h0100_0000});
+      send_packet({32'h1000_0005});
+      send_packet({header(OPERATION_WRITE, 3, REGISTER_COMPARATORS), 32'h0BAD_0003});
+      send_packet({header(OPERATION_READ, 8, 8'hFC)});
+      resume_core();
+      wait_read(id);
+      expect_equal(requests[id].values[7], errors, "PACKET_ERROR_COUNT read ahead of four queued bad packets");
+      errors += 4;
+      read_register(REGISTER_PACKET_ERROR_COUNT, value);
+      expect_equal(value, errors, "PACKET_ERROR_COUNT after the discards behind reads");
+      read_register(REGISTER_POST_COUNT, value);
+      expect_equal(value, shadow[REGISTER_POST_COUNT], "POST_COUNT after discarded writes");
+
+      // CLEAR, then a bad packet one cycle later: the count and the sticky bit come after the clear. The write
+      // is alone or the first word of eight, at three clock phases and once queued behind a stopped core_clk.
+      step = "discard after CLEAR";
+      for (int k = 0; k < 3; k++) begin
+        idle(k);
+        clear_then_discard(1'b0, 1'b0, $sformatf("CLEAR at phase %0d", k));
+        idle(k);
+        clear_then_discard(1'b1, 1'b0, $sformatf("a write with CLEAR at phase %0d", k));
+      end
+      clear_then_discard(1'b0, 1'b1, "a queued CLEAR");
+      clear_then_discard(1'b1, 1'b1, "a queued write with CLEAR");
+    endtask
+
+    // A write of eight registers from CTRL also sets PRE_COUNT to TRIGGER_ENABLE, and its read-only words are
+    // ignored.
+    task automatic clear_then_discard(bit eight_words, bit queued, string what);
+      logic [31:0] values [8];
+      logic [31:0] counts [8];
+      read_registers(REGISTER_VECTOR_COUNT, 2, counts);
+      if (queued) begin
+        idle(4);
+        pause_core();
+      end
+      if (eight_words)
+        write_registers(REGISTER_CTRL, {COMMAND_CLEAR, $urandom, $urandom, 32'(6 + $urandom % 7), 32'($urandom % 16),
+                                        32'h1111_1111, 32'h2222_2222, 32'h3333_3333});
+      else send_packet({32'h1100_0002, COMMAND_CLEAR});
+      send_packet({32'h0100_0000});
+      if (queued) resume_core();
+      read_registers(REGISTER_STATUS, 8, values);
+      expect_equal(values[0], 32'h400, $sformatf("STATUS after %s and a bad packet", what));
+      for (int i = 1; i < 5; i++)
+        expect_equal(values[i], shadow[REGISTER_STATUS + i], $sformatf("register 0x%02h after %s", REGISTER_STATUS + i, what));
+      expect_equal(values[5], counts[0], $sformatf("VECTOR_COUNT after %s", what));
+      expect_equal(values[6], counts[1], $sformatf("TRIGGER_INDEX after %s", what));
+      expect_equal(values[7], 0, $sformatf("OVERFLOW_COUNT after %s", what));
+      read_registers(REGISTER_PACKET_ERROR_COUNT, 2, values);
+      expect_equal(values[0], 1, $sformatf("PACKET_ERROR_COUNT after %s and a bad packet", what));
+      expect_equal(values[1], 0, $sformatf("DROP_COUNT after %s", what));
     endtask
 
     // PACKET QUEUE OVERFILL
@@ -1905,6 +2053,57 @@ module trc_chip_tb;
       expect_equal(beats_taken, start, $sformatf("readout beats %s", what));
     endtask
 
+    // The core domain leaves reset on the second or third core_clk edge after the restart, and the first beat
+    // may come on the second probe_clk edge after that. beat() drives after the first.
+    task automatic wait_core_ready();
+      repeat (3) @(posedge core_clk);
+      @(posedge probe_clk);
+    endtask
+
+    // A reset with core_clk stopped: beats from the fourth probe_clk edge reach a core still in reset and must
+    // leave no trace, not even a count.
+    task automatic beats_with_core_in_reset(int vectors);
+      real released;
+      pause_core();
+      reset_chip();
+      released = $realtime;
+      wait_first_beat();
+      for (int i = 0; i < vectors; i++) send_vector(fresh_vector());
+      idle(1);
+      send_packet({32'h1100_0004, 32'h0000_1234});
+      #(released + 1000.0 - $realtime);
+      resume_core();
+      #(1000.0);
+      expect_reset_state($sformatf("after %0d vectors and a write while the core was in reset", vectors));
+      expect_framing($sformatf("%0d vectors sent while the core was in reset", vectors));
+    endtask
+
+    // core_clk starts 1 us after rst_n rises, and the first beat comes on the earliest edge allowed.
+    task automatic first_beat_after_late_core(bit packet_first);
+      logic [31:0] values [8];
+      logic [31:0] marker;
+      string what;
+      marker = packet_first ? 32'h0000_5678 : 32'h0000_9ABC;
+      what = packet_first ? "a write" : "a vector";
+      pause_core();
+      reset_chip();
+      #(1000.0);
+      resume_core();
+      wait_core_ready();
+      if (!packet_first) begin
+        send_vector(fresh_vector());
+        idle(1);
+      end
+      send_packet({32'h1100_0004, marker});
+      read_registers(REGISTER_PRE_COUNT, 1, values);
+      expect_equal(values[0], marker, $sformatf("PRE_COUNT after %s in the first allowed cycle after a late core_clk",
+                                                what));
+      read_registers(REGISTER_DROP_COUNT, 1, values);
+      expect_equal(values[0], packet_first ? 0 : 1,
+                   $sformatf("DROP_COUNT after %s in the first allowed cycle after a late core_clk", what));
+      shadow[REGISTER_PRE_COUNT] = marker;
+    endtask
+
     task automatic run_reset();
       logic [31:0] value;
       logic [31:0] values [8];
@@ -2020,6 +2219,46 @@ module trc_chip_tb;
         expect_equal(values[2], 0, "POST_COUNT after a packet across the end of reset");
         expect_framing("a packet across the end of reset");
       end
+
+      step = "vector in the first allowed cycle";
+      for (int k = 0; k < 4; k++) begin
+        #(k * 3.1);
+        reset_chip();
+        wait_first_beat();
+        send_vector(fresh_vector());
+        idle(1);
+        write_register(REGISTER_PRE_COUNT, 32'h00C0_FFEE);
+        read_registers(REGISTER_PRE_COUNT, 1, values);
+        expect_equal(values[0], 32'h00C0_FFEE, "PRE_COUNT written after a vector in the first allowed cycle");
+        read_register(REGISTER_DROP_COUNT, value);
+        expect_equal(value, 1, "DROP_COUNT after a vector in the first allowed cycle");
+      end
+
+      step = "beats while core_clk is stopped in reset";
+      beats_with_core_in_reset(40);
+      beats_with_core_in_reset(5);
+
+      step = "first beats after a late core_clk";
+      first_beat_after_late_core(1'b0);
+      first_beat_after_late_core(1'b1);
+
+      // Vectors reach F back to back when core_clk stops, so the F to TOK pipeline holds vectors at the reset.
+      step = "reset with core_clk stopped in a capture";
+      configure(0, 0, 12, 0);
+      start_capture();
+      for (int i = 0; i < 200; i++) send_vector(mixed_vector());
+      pause_core();
+      for (int i = 0; i < 20; i++) send_vector(mixed_vector());
+      resume_core();
+      repeat (6) @(posedge core_clk);
+      pause_core();
+      for (int i = 0; i < 10; i++) send_vector(mixed_vector());
+      idle(1);
+      reset_chip();
+      #(1000.0);
+      resume_core();
+      wait_core_ready();
+      expect_reset_state("after a reset with core_clk stopped in a capture");
 
       step = "capture after the resets";
       configure(0, 0, 12, 0);
