@@ -60,24 +60,22 @@ smaller early-stop room and without the post-reset rule. The tests failed on eve
 Decisions in the reference model
 --------------------------------
 
-The specification leaves some points open. The model decides them as follows, and doc/interface.rst
-should state the same or its own choice.
+The specification leaves some points open. The model decides them as follows, and the chip interface
+note should state the same or its own choice.
 
 - A packet in flight when reset ends is ignored beat by beat. It never forms a packet, so it does not
   count in PACKET_ERROR_COUNT.
 - When the header beat of a packet is lost, the rest of the packet is discarded and counted once. When its
   last beat is lost, the packet is discarded at the next start mark or vector beat.
-- A read range past address 0xFF wraps to 0x00. CTRL reads as zero.
+- CTRL reads as zero.
 - A write to WINDOW is clamped on the whole 32-bit value, so 0x10 stores 12.
-- The size of a window is taken from WINDOW when the window before it ends.
 - The trigger vector counts in OCCURRENCES_k of every comparator that it matches.
 - Beat 0 of the drain header shows state 3 (flush). An ARM in the same CTRL write as the STOP shows
   there as arm_pending.
 - A segment opens with its first code, and segment 0 opens at the arm. A stop just after a segment
   closed leaves that closed segment as the last one, with 32,704 to 32,768 bits used.
 - At a frame boundary a waiting response goes out before the next drain frame.
-- The readout FIFO holds 16 beats, including the rd_data register. While rd_rdy is low and no drain runs,
-  the chip therefore holds 48 beats of responses (two reads of eight registers) and drops the third.
+- The beat on rd_data counts among the beats that the readout FIFO holds.
 
 Some results depend on clock phases that the model does not have, so a testbench must not compare them
 exactly.
@@ -92,14 +90,12 @@ exactly.
 Findings
 --------
 
-- When a segment closes at exactly 32,704 bits, its word 511 is never written, but the drain still
-  sends 512 words for a closed segment. Because every code length is a multiple of 4 bits, 32,704 is the
-  only fill at which this happens. The decoder does not read that word, but its beats are stale SRAM
-  contents. The model sends them as unknown. We propose that the packer write zeros to the end of a
-  closing segment, or that the specification call the word undefined.
-- The Early stop section says that the in-flight codes fit "without closing" the segment. Four evictions
-  from a room of 272 bits leave fewer than 68 bits, so the segment rule then closes the segment. This is
-  harmless because no code follows, but the sentence should say that the codes fit.
+- When a segment closes at exactly 32,704 bits, its word 511 is never written. Because every code length
+  is a multiple of 4 bits, 32,704 is the only fill at which this happens. A closed segment that is not the
+  last still sends that word, and its beats are stale SRAM contents. The decoder does not read it, the
+  model sends it as unknown and the specification calls it undefined.
+- Four evictions in flight at an early stop, from a room of 272 bits, leave fewer than 68 bits, so the
+  segment rule closes the last permitted segment. This is harmless because no code follows.
 - During a drain, a response waits for the end of the current frame. A trace frame lasts about 41 us at
   rd_clk, so within one frame only 32 beats of reads fit in the response buffer, and more are dropped even
   when the host never stalls.

@@ -47,17 +47,27 @@ Reset
 
 rst_n clears every register of the chip. It asserts asynchronously and is released synchronously in each
 clock domain by a two-flop synchronizer, so each domain leaves reset on the second or third rising edge of
-its clock after rst_n rises. There is one reset pin, and one reset clears all three domains together; a domain whose
-clock is stopped stays in reset until its clock runs.
+its clock after rst_n rises, counted from when that clock runs. There is one reset pin, and one reset clears
+all three domains together. A domain whose clock is stopped stays in reset until its clock runs.
 
 - rst_n must stay low for at least 100 ns, which covers five rd_clk cycles and the slowest synchronizer.
 - While a domain is in reset, its port accepts nothing. Probe beats are dropped without a count, and
-  rd_valid is low.
-- The host may send its first probe beat on the fourth rising edge of probe_clk after rst_n rises. An
-  earlier beat may be lost.
-- After reset the probe receiver ignores configuration beats until it has seen one probe_clk cycle without a
-  configuration beat. A packet that was in flight while reset ended is therefore discarded whole, and its
-  remaining data can never be taken for a header.
+  rd_valid is low. A register read taken while the readout domain is in reset is answered once rd_clk runs.
+- The probe port also accepts nothing while the core domain is in reset, which the probe receiver learns
+  through a two-flop synchronizer in probe_clk. Beats are dropped without a count, and a packet whose header
+  arrives then is dropped whole, including its beats that arrive after the core domain leaves reset.
+- The host may send its first probe beat from the later of two rising edges of probe_clk, the fourth after
+  rst_n rises and the second after the core domain leaves reset. With every clock running, the core domain
+  leaves reset within two core_clk periods of rst_n rising (its synchronizer takes the third edge only when
+  the first came too close to rst_n rising), before the third probe_clk edge, so the fourth edge is the
+  later one. Only a board that starts core_clk late has to wait for the core domain. An earlier
+  beat may be lost.
+- On top of this, the probe receiver ignores configuration beats after reset until it has sampled one
+  probe_clk cycle without a configuration beat. Its first sample is on the first edge after the probe domain
+  leaves reset, the third or the fourth. A packet header is therefore taken from the fourth edge if the third
+  edge was sampled and held no configuration beat, and in every case from the fifth edge if the fourth held
+  none. A packet that was in flight while reset ended is discarded whole, and its remaining data can never be
+  taken for a header.
 - After reset the chip is idle, every register holds its reset value, the dictionary is empty and the trace
   and signature stores hold nothing that will be drained.
 
@@ -107,14 +117,20 @@ these holds:
 - a write packet has fewer or more data beats than ``count``, or a read packet has data beats;
 - the range runs past address 0xFF;
 - a lost mark arrives while a packet is open, which means that the FIFO overflowed inside it (one error
-  is counted, whether the marked beat is a configuration beat or a vector).
+  is counted, whether the marked beat is a configuration beat or a vector). A lost mark on a header beat
+  discards the open packet before it, and the new packet is taken.
 
 A discarded packet writes nothing. The next start mark begins a new packet, so one bad packet never
-misframes the next. Register writes take effect in packet order, one register per core cycle. A packet that finds no
-earlier packet waiting takes effect within 12 core cycles of its last beat leaving the FIFO. A read takes its
-register values at the same point, register k of the range on the k+1st cycle.
+misframes the next. Register writes take effect in packet order, one register per core cycle. A packet that
+finds no earlier packet waiting takes effect within 12 core cycles of its last beat leaving the FIFO. A read
+takes its register values at the same point, register k of the range on the k+1st cycle.
 Vectors that enter the FIFO within 16 probe_clk cycles after a packet's last beat may reach F before or after
 the packet takes effect, so a host that needs an exact capture boundary after ARM or STOP leaves that gap.
+
+A discarded packet is counted in packet order as well. Its count and STATUS.packet_error take effect after
+every earlier packet has applied, so a read in an earlier packet returns its values without them, and before
+any later packet applies. A CLEAR just before a bad packet therefore leaves PACKET_ERROR_COUNT at 1 and
+STATUS.packet_error set.
 
 Registers
 =========
@@ -171,7 +187,8 @@ Capture sequence
 Vectors are counted and numbered when they are captured, from 0 at the arm. A captured vector is taken by
 the trigger comparators and the signature bank and is coded into the trace. Vectors that arrive while no
 capture runs (idle, flush, drain) are counted in DROP_COUNT and have no other effect. Configuration packets
-are served in every state.
+are served in every state. PRE_COUNT, POST_COUNT, TRIGGER_ENABLE, MASK_k, VALUE_k and TARGET_k act from their
+write on, also during a capture. Only WINDOW waits for the next arm.
 
 1. ARM in the idle state clears the dictionary's valid, fresh and PLRU state, the trace ring, the signature
    bank, VECTOR_COUNT, TRIGGER_INDEX, the occurrence counters, STATUS.triggered and STATUS.early_stop, and
@@ -184,7 +201,8 @@ are served in every state.
 4. Capture stops after POST_COUNT more vectors, or on STOP, or early. The early stop protects the trigger's
    segment: the segment in which the trigger vector's code lies and the three after it may be written, and
    capture stops while the last of these still has room for every vector already captured (see the
-   segment rule). STATUS.early_stop is then set.
+   segment rule). STATUS.early_stop is then set. A POST_COUNT written after the trigger, at or below the
+   number of vectors already captured after it, stops the capture at once.
 5. At a stop the state becomes flush. No further vector is captured; a vector already received but not yet
    captured is dropped and counted. Every captured vector is coded, the open trace word is padded with zeros
    and written, and the open signature window is written. Then the drain starts.
@@ -202,9 +220,10 @@ Trigger comparators
 
 There are N_TRIG comparators (4 in this design; the parameter may be 4 to 12, see Size). Comparator k matches a vector
 v when ``(v & MASK_k) == (VALUE_k & MASK_k)``. In the capture state, once PRE_COUNT vectors have been
-captured, a match increments OCCURRENCES_k (saturating at 0xFFFF). Comparator k fires on the match that brings
-OCCURRENCES_k to ``max(TARGET_k, 1)``, if TRIGGER_ENABLE bit k is set. Occurrences stop counting once the
-trigger has fired.
+captured, a match increments OCCURRENCES_k (saturating at 0xFFFF). This rule counts every vector captured
+since the arm, also past 2^32, so a capture that has passed 2^32 vectors has passed any PRE_COUNT. Comparator
+k fires on the match that brings OCCURRENCES_k to ``max(TARGET_k, 1)``, if TRIGGER_ENABLE bit k is set.
+Occurrences stop counting once the trigger has fired.
 
 Dictionary and codes
 ====================
@@ -271,7 +290,8 @@ Early stop
 Let the trigger's segment be ``s``. Segments ``s + 1`` to ``s + 3`` may be opened, and segment ``s + 4``,
 which would overwrite it, may not. In segment ``s + 3`` the capture stops early once fewer than 340 bits (five
 codes of 68) remain after a code. The vectors already captured at that point are at most four, and their
-codes fit in segment ``s + 3``. They may close it, but no later segment is opened.
+codes fit in segment ``s + 3``. They may close it, but no later segment is opened. If one of them reaches the
+post count, STATUS.early_stop may be set or clear.
 
 Decoding
 ========
@@ -332,12 +352,15 @@ Register responses
 
 A read of ``count`` registers gives a frame of type 1 with ``1 + 2 count`` payload beats: one beat
 ``{4'b0, count, address}``, then each register's value. Responses wait in a buffer of 32 beats and enter
-the readout stream only between frames, in the order of their requests. During a drain, a waiting response
-goes out at the next frame boundary, ahead of the next drain frame, and at least one drain frame follows each
-response frame. A trace frame lasts about 41 us at 50 MHz, so a second eight-register read sent during one
-frame can find the buffer full and be dropped. A read whose frame does not fit the
-free space of the buffer is dropped and sets STATUS.read_dropped. Neither a read nor a stalled host ever
-stalls the probe path.
+the readout stream only between frames, in the order of their requests. Behind the buffer the readout FIFO
+holds 16 beats. A read whose frame does not fit the free space of the buffer is dropped and sets
+STATUS.read_dropped. With rd_rdy low and no drain running, two responses of eight registers therefore wait
+and a third read is dropped.
+
+During a drain, a waiting response goes out at the next frame boundary, ahead of the next drain frame, and at
+least one drain frame follows each response frame. A trace frame lasts about 41 us at 50 MHz, so a second
+eight-register read sent during one frame can find the buffer full and be dropped. Neither a read nor a
+stalled host ever stalls the probe path.
 
 Drain
 -----
@@ -345,9 +368,11 @@ Drain
 The drain sends, in this order:
 
 1. One header frame (type 2) of 16 beats.
-2. One trace frame (type 3) for each retained segment, oldest first. A closed segment sends its 512 words,
-   the last segment the words that hold its bits. Four beats a word.
-3. Four dictionary frames (type 4), way 0 to 3, each with 1,024 beats: the entries of sets 0 to 511.
+2. One trace frame (type 3) for each retained segment, oldest first, four beats a word. Every segment but
+   the last sends its 512 words. The last segment, closed or not, sends the words that hold its bits (511
+   words when it closed at exactly 32,704 bits).
+3. Four dictionary frames (type 4), way 0 to 3, each with 1,024 beats: the entries of sets 0 to 511. The
+   beats of an entry whose valid bit is clear are undefined.
 4. One valid frame (type 5) of 128 beats. Beat i holds the valid bits of sets 4i to 4i + 3, set 4i + j in
    bits ``4j + 3 : 4j`` and way w at bit ``4j + w``.
 5. One signature frame (type 6) of 16 beats for each retained window, oldest first: MISR 0 to 7.
@@ -369,8 +394,9 @@ Beat  Drain header contents
 14-15 DROP_COUNT when the drain starts
 ===== ===========================================================
 
-Windows retained are the last ``min(128, windows written)``. A segment that holds no code yet (a stop right
-after the arm) is still sent, with no payload beats.
+Beats 8-9 and 12 are 0 when no vector was captured. Windows retained are the last
+``min(128, windows written)``. A segment that holds no code yet (a stop right after the arm) is still sent,
+with no payload beats.
 
 Throughput and latency
 ======================
@@ -411,7 +437,7 @@ trc_trigger  comparators, occurrence counters, capture sequencer                
 trc_sigbank  eight MISRs, window control, signature SRAM                         core
 trc_dict     T to TOK, four 2P SRAMs, state flops, segment boundary, early stop  core
 trc_packer   code packing, trace ring of four 1P SRAMs                           core
-trc_readout  drain sequencer, frames, response merge, 16-entry readout FIFO      core, rd
+trc_readout  drain sequencer, frames, response merge, readout FIFO               core, rd
 ============ =================================================================== ===========
 
 Clock crossings are the probe FIFO (Gray pointers through two-flop synchronizers, data qualified by the
