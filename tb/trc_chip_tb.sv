@@ -1716,10 +1716,38 @@ module trc_chip_tb;
       errors += added;
     endtask
 
+    // Fills the FIFO with core_clk stopped: 27 vectors, a read of PRE_COUNT to PACKET_ERROR_COUNT and a write of
+    // eight registers, whose last data beats are lost. The next beat to enter carries the lost mark and reaches the
+    // parser five core cycles after the read header.
+    task automatic read_then_cut_write(output int id);
+      idle(4);
+      pause_core();
+      for (int i = 0; i < 27; i++) send_vector(fresh_vector());
+      id = open_read(REGISTER_PRE_COUNT, 8);
+      beat(1'b1, 1'b1, 32'h2800_0004);
+      idle(1);
+      for (int i = 0; i < 9; i++)
+        beat(1'b1, 1'b1, (i == 0) ? header(OPERATION_WRITE, 8, REGISTER_PRE_COUNT) : 32'h0BAD_0010 + i);
+      idle(1);
+      resume_core();
+      idle(4);
+    endtask
+
+    task automatic expect_read_before(int id, int errors, string what);
+      wait_read(id);
+      expect_equal(requests[id].values[7], errors, $sformatf("PACKET_ERROR_COUNT read just before %s", what));
+      for (int i = 0; i < 4; i++)
+        expect_equal(requests[id].values[i], shadow[REGISTER_PRE_COUNT + i], $sformatf("register 0x%02h read before %s",
+                     REGISTER_PRE_COUNT + i, what));
+    endtask
+
     task automatic discard_order();
       logic [31:0] value;
+      logic [31:0] values [8];
+      logic [31:0] marker;
       int errors;
       int id;
+      int ids [$];
 
       step = "discard after a read";
       ready_mode = READY_ALWAYS;
@@ -1746,6 +1774,30 @@ module trc_chip_tb;
       expect_equal(requests[id].values[7], errors, "PACKET_ERROR_COUNT read just before a packet cut by a vector");
       errors++;
 
+      // A bad header of one beat with the lost mark ends the cut write and itself, two discards in one cycle.
+      read_then_cut_write(id);
+      send_packet({32'h0100_0000});
+      expect_read_before(id, errors, "a cut write and a bad header with the lost mark");
+      errors += 2;
+      read_registers(REGISTER_PRE_COUNT, 8, values);
+      expect_equal(values[7], errors, "PACKET_ERROR_COUNT after a cut write and a bad header with the lost mark");
+      for (int i = 0; i < 4; i++)
+        expect_equal(values[i], shadow[REGISTER_PRE_COUNT + i], $sformatf("register 0x%02h after a cut write",
+                     REGISTER_PRE_COUNT + i));
+
+      // Cut write ended by a good header
+      marker = $urandom;
+      read_then_cut_write(id);
+      send_packet({header(OPERATION_WRITE, 1, REGISTER_PRE_COUNT), marker});
+      expect_read_before(id, errors, "a cut write and a good header with the lost mark");
+      errors++;
+      shadow_write(REGISTER_PRE_COUNT, marker);
+      read_registers(REGISTER_PRE_COUNT, 8, values);
+      expect_equal(values[7], errors, "PACKET_ERROR_COUNT after a cut write and a good header with the lost mark");
+      for (int i = 0; i < 4; i++)
+        expect_equal(values[i], shadow[REGISTER_PRE_COUNT + i],
+                     $sformatf("register 0x%02h after a good header with the lost mark", REGISTER_PRE_COUNT + i));
+
       // With core_clk stopped the read and four bad packets wait in the FIFO and then reach the parser in
       // consecutive core cycles, all before the read has taken its eighth register.
       step = "discards queued behind a read";
@@ -1767,6 +1819,33 @@ module trc_chip_tb;
       read_register(REGISTER_POST_COUNT, value);
       expect_equal(value, shadow[REGISTER_POST_COUNT], "POST_COUNT after discarded writes");
 
+      // Four reads queued, then three bad packets with nothing behind them. A second read of eight would find
+      // the first answer still in the response buffer and be dropped, so the later reads take one register.
+      idle(4);
+      pause_core();
+      id = open_read(REGISTER_PRE_COUNT, 8);
+      beat(1'b1, 1'b1, 32'h2800_0004);
+      idle(1);
+      ids = {};
+      for (int n = 0; n < 3; n++) begin
+        ids.push_back(open_read(REGISTER_PACKET_ERROR_COUNT, 1));
+        beat(1'b1, 1'b1, 32'h2100_000B);
+        idle(1);
+      end
+      send_packet({32'h0100_0000});
+      send_packet({32'h1000_0005});
+      send_packet({header(OPERATION_READ, 2, 8'hFF)});
+      resume_core();
+      expect_read_before(id, errors, "three bad packets behind four reads");
+      foreach (ids[n]) begin
+        wait_read(ids[n]);
+        expect_equal(requests[ids[n]].values[0], errors,
+                     $sformatf("PACKET_ERROR_COUNT in read %0d of four ahead of three bad packets", n + 2));
+      end
+      errors += 3;
+      read_register(REGISTER_PACKET_ERROR_COUNT, value);
+      expect_equal(value, errors, "PACKET_ERROR_COUNT after three bad packets behind four reads");
+
       // CLEAR, then a bad packet one cycle later: the count and the sticky bit come after the clear. The write
       // is alone or the first word of eight, at three clock phases and once queued behind a stopped core_clk.
       step = "discard after CLEAR";
@@ -1778,11 +1857,13 @@ module trc_chip_tb;
       end
       clear_then_discard(1'b0, 1'b1, "a queued CLEAR");
       clear_then_discard(1'b1, 1'b1, "a queued write with CLEAR");
+      clear_then_discard(1'b0, 1'b1, "a queued CLEAR behind three bad packets", 3);
+      clear_then_discard(1'b1, 1'b1, "a queued write with CLEAR behind two bad packets", 2);
     endtask
 
     // A write of eight registers from CTRL also sets PRE_COUNT to TRIGGER_ENABLE, and its read-only words are
-    // ignored.
-    task automatic clear_then_discard(bit eight_words, bit queued, string what);
+    // ignored. Bad packets queued ahead of the CLEAR are still held in the parser when it applies.
+    task automatic clear_then_discard(bit eight_words, bit queued, string what, int held = 0);
       logic [31:0] values [8];
       logic [31:0] counts [8];
       read_registers(REGISTER_VECTOR_COUNT, 2, counts);
@@ -1790,6 +1871,7 @@ module trc_chip_tb;
         idle(4);
         pause_core();
       end
+      for (int i = 0; i < held; i++) send_packet({(i % 2 == 0) ? 32'h0100_0000 : 32'h1000_0005});
       if (eight_words)
         write_registers(REGISTER_CTRL, {COMMAND_CLEAR, $urandom, $urandom, 32'(6 + $urandom % 7), 32'($urandom % 16),
                                         32'h1111_1111, 32'h2222_2222, 32'h3333_3333});
@@ -2078,6 +2160,28 @@ module trc_chip_tb;
       expect_framing($sformatf("%0d vectors sent while the core was in reset", vectors));
     endtask
 
+    // A write of eight registers whose header comes while core_clk is stopped in reset. core_clk starts right
+    // after the given beat, so the probe receiver learns that the core is out of reset one or two beats later,
+    // inside the packet. The whole packet must be dropped without a count.
+    task automatic packet_across_core_ready(int resume_beat);
+      logic [31:0] words [$];
+      string what;
+      what = $sformatf("a write with core_clk started at beat %0d of it", resume_beat);
+      pause_core();
+      reset_chip();
+      wait_first_beat();
+      idle(1);
+      words = {header(OPERATION_WRITE, 8, REGISTER_PRE_COUNT)};
+      for (int i = 1; i <= 8; i++) words.push_back(32'h0BAD_2000 + i);
+      foreach (words[i]) begin
+        beat(1'b1, 1'b1, words[i]);
+        if (i == resume_beat) resume_core();
+      end
+      idle(ARM_GAP);
+      expect_reset_state($sformatf("after %s", what));
+      expect_framing(what);
+    endtask
+
     // core_clk starts 1 us after rst_n rises, and the first beat comes on the earliest edge allowed.
     task automatic first_beat_after_late_core(bit packet_first);
       logic [31:0] values [8];
@@ -2237,6 +2341,8 @@ module trc_chip_tb;
       step = "beats while core_clk is stopped in reset";
       beats_with_core_in_reset(40);
       beats_with_core_in_reset(5);
+      packet_across_core_ready(0);
+      packet_across_core_ready(4);
 
       step = "first beats after a late core_clk";
       first_beat_after_late_core(1'b0);
