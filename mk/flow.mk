@@ -1,6 +1,6 @@
 # PHYSICAL FLOW
 FLOW_BUILD := build/flow
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 12
 export FLOW_THREADS
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/trc_chip/base
@@ -97,7 +97,7 @@ $(FLOW_BUILD)/antenna.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_
 # A round compares its unrouted nets with those of the pass's rounds before, so each pass starts without
 # the lists of earlier passes and runs.
 ECO_PASSES ?= 1 2 3 4
-ECO_ROUNDS := 1 2 3 4 5
+ECO_ROUNDS := 1 2 3 4 5 6 7 8
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/antenna.odb flow/eco.tcl flow/eco_route.tcl flow/eco_pick.py flow/extract.tcl flow/eco_report.tcl flow/picture.py $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
 	rm -f $@ $(FLOW_BUILD)/repaired_*.odb $(FLOW_BUILD)/eco/guides_*.guide
