@@ -286,35 +286,42 @@ foreach {group plan} $clock_groups {
   }
 }
 
-# DICTIONARY READ BRANCH
-# clknet_3_1_0 feeds the pin buffers of way1 and way3 A_CLK from a driver north of way1, and its route runs
-# about 830 um round the macro's east end, 92 ps at slow, which no pin buffer size or retap could take out
-# (runs/closure.rst). The fourth repair, once every other pin is set, gives the two pin buffers a branch of
-# their own, one buf_16 beside the driver of clknet_2_0_0. The B_CLK pin buffers of the two ways stay on
-# clknet_3_1_0, whose later arrival the write group's window allows.
+# SCAN HOLD DELAY CELLS
+# The first repair of route-6 met the hold of a scan input with a delay cell on its driver's output, where
+# the cell also drove the functional fanout: hold43216 on u_core.u_dict.l2_vector[28] put 0.66 ns on the
+# worst setup path of the next two repairs. The fourth repair hangs the functional loads of such a cell
+# back on its input net, so that it delays the scan input alone. The hold repair below then mends any
+# functional hold that this opens.
 if {$start eq "repaired_3"} {
-  set upper [$block findNet clknet_2_0_0_core_clk_core_regs]
-  lassign [[$upper getFirstOutput] getAvgXY] found ux uy
-  set branch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_dict_read_branch]
-  $branch setLocation [expr {$ux - 10000}] [expr {$uy - 15000}]
-  $branch setPlacementStatus PLACED
-  set branch_net [odb::dbNet_create $block clock_dict_read_branch_net]
-  $branch_net setSigType CLOCK
-  [$branch findITerm A] connect $upper
-  [$branch findITerm X] connect $branch_net
-  foreach role {way1 way3} {
-    set iterm [[dict get $roles $role] findITerm A_CLK]
-    set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $branch_net
-  }
-  foreach {group plan} $clock_groups {
-    foreach {role pin} [lindex $plan 1] {
-      set pin_allowance {0.0 0.0}
-      puts [format "%-10s %-9s branch   slow %6.3f fast %6.3f" $group $role {*}[pin_offsets [[dict get $roles $role] findITerm $pin]]]
+  set unloaded 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      continue
     }
+    set input_net [[$inst findITerm A] getNet]
+    set scan_loads 0
+    set functional_loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        incr scan_loads
+      } else {
+        lappend functional_loads $iterm
+      }
+    }
+    if {$scan_loads == 0 || [llength $functional_loads] == 0} {
+      continue
+    }
+    foreach iterm $functional_loads {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    puts "[$inst getName] keeps its scan input, [llength $functional_loads] functional loads moved to [$input_net getName]"
+    incr unloaded
   }
+  puts "Delay cells left on scan inputs alone: $unloaded"
 }
 
 # CLOCK PIN SLEW
@@ -353,6 +360,34 @@ foreach net [$block getNets] {
   incr sharpened
 }
 puts "Clock nets given a buffer for slew: $sharpened"
+
+# LATE CLOCK GATE
+# The second repair hung bank1 and bank2 A_CLK on clknet_3_4_0, whose slew then led the third to put a
+# sharpen buffer in front of the trigger_enable clock gate on that net. The buffer made the four
+# trigger_enable registers 3.098 ns late at slow against an earliest register at 2.367 ns, over the skew
+# target. The fifth repair feeds that buffer from the net one level up the tree, whose driver sits about
+# 250 um away, which takes out most of the delay that the slow edge on clknet_3_4_0 cost.
+if {$start eq "repaired_4"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_sharpen_* [$inst getName]]} {
+      continue
+    }
+    set gated ""
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set gated [[$iterm getInst] getName]
+      }
+    }
+    if {![string match *u_trigger_enable_gate* $gated]} {
+      continue
+    }
+    set tree_driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    set upper [[$tree_driver findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $upper
+    puts "[$inst getName] in front of $gated now fed from [$upper getName]"
+  }
+}
 
 # TIE CELL SHARING
 # The floorplan gives every tied pin a tie cell of its own, 6,216 cells and 45,113 um2 on eco-5, which left

@@ -89,14 +89,14 @@ $(FLOW_BUILD)/antenna.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_
 # POST-ROUTE REPAIR
 # Repairs on the extracted routes, each a later one on the one before's extracted result, and each followed
 # by rounds of incremental routing until the router ends clean. A round that does not lower the violation
-# count stops the run. The second repair shares tie cells and sets the macro clock pins that the first
-# left outside their windows, by pin buffer size or by the tap net alone, on the first one's routed wires.
-# Its new clock branches come out later than it estimates them, so a third repair mends the hold that
-# they cost (one path of 1 ps on eco-7). The fourth gives two dictionary read pins a clock branch of their
-# own (flow/eco.tcl, DICTIONARY READ BRANCH).
+# count stops the run. The first repair sets the macro clock pins on the extracted routes and repairs setup
+# and hold; its new cells are estimated from placement until routed, so each later repair mends what the
+# routes of the one before cost. The later ones also set late macro pins by pin buffer size or tap net and
+# share tie cells, and the fourth takes delay cells that serve a scan input off the functional loads of their
+# driver (flow/eco.tcl, SCAN HOLD DELAY CELLS).
 # A round compares its unrouted nets with those of the pass's rounds before, so each pass starts without
 # the lists of earlier passes and runs.
-ECO_PASSES ?= 1 2 3 4
+ECO_PASSES ?= 1 2 3 4 5
 ECO_ROUNDS := 1 2 3 4 5 6 7 8
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/antenna.odb flow/eco.tcl flow/eco_route.tcl flow/eco_pick.py flow/extract.tcl flow/eco_report.tcl flow/picture.py $(FLOW_SETTINGS) | $(FLOW_BUILD)/logs
