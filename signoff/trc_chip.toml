@@ -77,6 +77,12 @@ from = ["u_core.u_probe_rx.u_probe_fifo.read_pointer[5]", "u_core.u_probe_rx.u_p
 reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer in the reading domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage"]
+to = ["u_core.u_probe_rx.u_core_ready_sync.sync_stage1"]
+reason = "the core domain's reset state, through a two-flop synchronizer in probe_clk, so that the probe receiver writes the FIFO only once the core is out of reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_probe_reset_sync.first_stage", "u_probe_reset_sync.second_stage", "u_rd_reset_sync.first_stage", "u_rd_reset_sync.second_stage"]
