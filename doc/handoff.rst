@@ -7,9 +7,12 @@ Suni-TRC is a trace capture die in IHP SG13G2 with its own pad ring, implemented
 views below. The ports, registers and functional behaviour are in :doc:`interface`, and the derivation of
 the budgets and the floorplan is in the specification's Timing and floorplan section.
 
-Every figure here names the run or database that gave it. The final database is run eco-9, and its
-whole sign-off run (``make signoff`` on a clean checkout, ``SIGNOFF PASS``) is the one that the figures
-quote.
+Every figure here names the run or database that gave it. The final database is run eco-14, route-6
+with five post-route repairs, built from an empty build folder on 12 flow threads. The clock, offset and
+area figures are those of our target check on it (``make check-targets``), which passed every target,
+with 52.39% utilization without the antenna diodes and hold cells at 0.82% of the cell area. The other
+figures are those of its whole sign-off run (``make signoff``), whose verdict is under Open and waived
+items.
 
 .. contents::
    :local:
@@ -137,19 +140,20 @@ three clocks at 25 MHz from one tester clock, in phase. Both modes keep the same
 crossings, because the scan flops time their functional inputs in every mode. There are no generated or
 divided clocks.
 
-On the final database (run eco-9, ``make check-targets``) the core_clk registers see 2.930 ns of
-insertion from the pad at the slow corner and 1.277 ns at the fast one. The registers of each clock
+On the final database (run eco-14, ``make check-targets``) the core_clk registers see 2.911 ns of
+insertion from the pad at the slow corner and 1.312 ns at the fast one. The registers of each clock
 spread as follows:
 
 ========== ========= ========= =======
 Clock      Slow      Fast      Limit
 ========== ========= ========= =======
-core_clk   0.566 ns  0.267 ns  0.6 ns
-probe_clk  0.248 ns  0.104 ns  0.5 ns
-rd_clk     0.336 ns  0.180 ns  0.5 ns
+core_clk   0.544 ns  0.275 ns  0.6 ns
+probe_clk  0.259 ns  0.098 ns  0.5 ns
+rd_clk     0.249 ns  0.090 ns  0.5 ns
 ========== ========= ========= =======
 
-The worst clock pin slew is 127 ps at the typical corner, sign-off's figure for the whole run.
+The worst clock pin slew, sign-off's figure for the whole run, is
+105 ps at the typical corner.
 
 Scan test
 =========
@@ -177,21 +181,22 @@ cycles as the longest chain. ``make scan-shift`` simulates exactly this sequence
 ================ ========== ================== ================ =======
 Chain            Clock      Scan input         Scan output      Flops
 ================ ========== ================== ================ =======
-0 to 3, 5 to 8   core_clk   probe_data[k]      rd_data[k]       1,135
-4                core_clk   probe_data[4]      rd_data[4]       1,134
-9                probe_clk  probe_data[9]      rd_data[9]       625
-10               probe_clk  probe_data[10]     rd_data[10]      624
+0, 2, 4, 6, 8    core_clk   probe_data[k]      rd_data[k]       1,137
+1, 3, 5, 7       core_clk   probe_data[k]      rd_data[k]       1,136
+9, 10            probe_clk  probe_data[k]      rd_data[k]       626
 11               rd_clk     probe_data[11]     rd_data[11]      43
 ================ ========== ================== ================ =======
 
-The lengths were first read from the second pass's routed database (run route-3) by
-``flow/check_scan.tcl``, which follows each chain back from its output mux to its ``probe_data`` pad.
-The 12 chains hold all 11,506 scan flops, and a full load takes 1,135 cycles, 45.4 us at 40 ns.
+``flow/check_scan.tcl`` reads the lengths by following each chain back from its output mux to its
+``probe_data`` pad, and it read those above on the stitched database from which eco-14 was built. The 12
+chains hold all 11,524 scan flops, and a full load takes 1,137 cycles, 45.5 us at 40 ns. The same check
+on the final database (``make final-scan-check``, run eco-14) gave
+SIGNOFF[result of final-scan-check on eco-14].
 
-The scan chain check on the final database (``make final-scan-check``, run eco-9) found the same
-lengths. ``make scan-shift`` shifted a pattern through all twelve chains of the final netlist in Icarus
-with the kit's cell models, and every chain returned it with no unknown bit. No SRAM saw a write enable at
-any shift edge, so a shift keeps the dictionary and trace contents.
+``make scan-shift`` shifts a pattern through all twelve chains of the final netlist in Icarus with the
+kit's cell models. It requires every chain to return the pattern with no unknown bit and no SRAM to see a
+write enable at any shift edge, so that a shift keeps the dictionary and trace contents. On the netlist of
+eco-14 it gave SIGNOFF[result of make scan-shift in the sign-off run].
 
 Capture cycles (``test_mode`` high, ``scan_en`` low) are not a mode of the constraints, so the hand-off
 makes no timing claim for them.
@@ -231,14 +236,15 @@ puts delay cells in front of an output pad wherever the fast corner needs them t
 The probe inputs' hold is met by delay cells at the input registers, against probe_clk's insertion.
 
 The slack against these windows, in mode ``func``, is below, written by ``make offset-table`` from the
-final database (run eco-9) with its extracted parasitics. It follows sign-off's extraction and corner
-scaling, and sign-off's slack check on the same database passed these ports with the rest.
+final database (run eco-14) with its extracted parasitics. It follows sign-off's extraction and corner
+scaling. Sign-off's slack check on the same database gave these ports
+no negative slack, with the rest of the design.
 
 .. include:: interface_slack.rst
 
-A readout beat therefore settles 4.38 ns inside its 12 ns at the slow corner, and at the fast corner it
-changes 91 ps after the 2 ns hold that the host needs. The probe inputs' hold is tightest at the slow
-corner (111 ps, at ``probe_data[22]``).
+A readout beat therefore settles 4.43 ns inside its 12 ns at the slow corner, and at the fast corner it
+changes 100 ps after the 2 ns hold that the host needs (``rd_data[6]``). The probe inputs' hold is
+tightest at the slow corner (76 ps, at ``probe_data[1]``).
 
 Power and IR drop
 =================
@@ -255,17 +261,17 @@ TopMetal2 pin shapes. It leaves out the pads' own current, and IOVDD and IOVSS a
 they feed no logic cell or macro. The limit is 3% on each rail. Since the chip is one level, the whole
 limit belongs to it and the package's drop is on top.
 
-The whole sign-off run on the final database (run eco-9) gave these figures:
+The whole sign-off run on the final database (run eco-14) gave these figures:
 
-===================== ========== ====================================================
-Figure                Value      Split
-===================== ========== ====================================================
-Total power           61.93 mW   internal 30.59, switching 31.30, leakage 0.03 mW
-By group of cells                clock 24.24, pads 19.61, sequential 8.12,
-                                 combinational 8.00, macros 1.96 mW
-Static drop on VDD    4.84 mV    0.40% of 1.2 V
-Static drop on VSS    4.21 mV    0.35%
-===================== ========== ====================================================
+===================== =========================== ============================================================
+Figure                Value                       Split
+===================== =========================== ============================================================
+Total power           61.27 mW                    internal 30.14, switching 31.10, leakage 0.03 mW
+By group of cells                                 clock 23.80, pads 19.60, sequential 8.18,
+                                                  combinational 7.73, macros 1.96 mW
+Static drop on VDD    4.69 mV                     0.39% of 1.2 V
+Static drop on VSS    4.38 mV                     0.36%
+===================== =========================== ============================================================
 
 Planned against achieved offsets
 ================================
@@ -284,17 +290,18 @@ store       A_CLK of the four trace banks and the signature   -0.15 ns
             RAM
 =========== ================================================= ========
 
-On the final database (run eco-9, ``make offset-table``) the groups landed as below, in ns. All thirteen
-pins lie within their window at both corners. way1 and way3 A_CLK, which have a clock branch of their own
-from the fourth post-route repair, are the closest, 9 and 7 ps inside it at the fast corner. The offset
-sweep in the specification's Timing section puts every pin inside its timing window.
+On the final database (run eco-14, ``make offset-table``) the groups landed as below, in ns. All
+thirteen pins lie within their window at both corners. The closest to the window's late edge are way1 and
+way3 A_CLK at the fast corner, 19 and 17 ps inside it. The offset sweep in the specification's Timing
+section puts every pin inside its timing window. There the closest are the signature RAM at the fast
+corner, 10 ps from its data hold edge, and bank 3 at the fast corner, 33 ps from it.
 
 =========== ======== ==================== ====================
 Group       Plan     Slow                 Fast
 =========== ======== ==================== ====================
-dict_read   -0.15    -0.120 to -0.059     -0.043 to -0.007
-dict_write  -0.10    -0.122 to -0.040     -0.043 to +0.010
-store       -0.15    -0.226 to -0.151     -0.108 to -0.074
+dict_read   -0.15    -0.157 to -0.046     -0.071 to -0.017
+dict_write  -0.10    -0.156 to -0.107     -0.071 to -0.056
+store       -0.15    -0.238 to -0.193     -0.099 to -0.055
 =========== ======== ==================== ====================
 
 Open and waived items
@@ -304,11 +311,16 @@ Every check that sign-off runs and that does not pass stands in ``signoff/pendin
 reason, and every target of our own in the same file under its own key. The hand-off carries the
 pending list of the final run as it stands.
 
-The whole sign-off run on the final database (``make signoff`` on a clean checkout, run eco-9, folder
-``build/signoff/trc_chip``) ended ``SIGNOFF PASS trc_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and the release run (``signoff run --release``, folder
-``build/signoff/release``) ended ``SIGNOFF PASS trc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults``. Our own checks in the same ``make signoff`` passed,
-the target check among them. The pending list is empty. ``doc/signoff`` holds the short excerpts of the
-whole run's reports that ``reports/`` carries in full.
+The whole sign-off run on the final database (``make signoff``, run eco-14, folder
+``build/signoff/trc_chip``) ended ``SIGNOFF FAIL trc_chip (not signed off): 28 passed; failed: electrical; not applicable:
+frozen, rebuilt, levels, faults, record``, so eco-14 is not signed off. Our own checks in the
+same ``make signoff`` gave SIGNOFF[own checks passed and failed, the target check among them]. The
+pending list holds the one failure: ``clkbuf_2_2_0_core_clk_core_regs`` drives 9 pins against the
+Liberty fanout limit of 8, at every corner of both modes, because the fifth post-route repair fed the
+trigger_enable clock gate's slew buffer from its net. ``doc/signoff`` holds the
+short excerpts of the whole run's reports that ``reports/`` carries in full.
+
+No release run was made on eco-14. Release 1.3, on run eco-9, is the last release.
 
 Sign-off accepts some conditions by a written reason in ``signoff/trc_chip.toml``, and these are not
 failures:
@@ -328,23 +340,28 @@ antenna check cannot judge the inputs of ``bondpad_70x70`` and ``sg13g2_IOPadOut
 gate area.
 
 The routing check holds the signal wires to Metal5 by two goals, no signal wire on TopMetal1 or
-TopMetal2, and both are 0 um on the final database.
+TopMetal2, and on the final database they read
+0 um on both.
 
 Known weaknesses
 ================
 
-- The longest scan chain holds 1,135 flops, where the plan expected about 700, because the design has
-  11,506 flops against the plan's estimate. A full load takes 45.4 us at 40 ns.
+- The longest scan chain holds 1,137 flops, where the plan expected about 700, because the design has
+  11,524 flops against the plan's estimate. A full load takes 45.5 us at 40 ns.
 - Only shift is timed in test mode. Capture cycles have no constraints of their own.
 - The timing models are written in mode ``func`` only. A user of ``shift`` times with the netlist, the
   SPEF and ``trc_chip_shift.sdc``.
 - The macro clock branches spread across their pins once routed, far more than the tree stage estimated.
-  The post-route repairs set them again on the routed wires. The final database took four repairs: the
-  third mends 1 ps of hold that the second one's bypassed clock branch cost, and the fourth gives way1 and
-  way3 A_CLK a branch of their own, since their tree net's route ran round way1.
+  The post-route repairs set them again on the routed wires, and the final database took five repairs.
+  The first sets the macro clock pins on the extracted routes and repairs timing, and the later ones set
+  the late macro pins by their pin buffer's size or tap net and share tie cells. The fourth takes the
+  delay cells that serve a scan input off their driver's functional loads. The fifth feeds the slew buffer
+  of the trigger_enable clock gate from ``clknet_2_2_0``, one tree level up, because on ``clknet_3_4_0``,
+  which carries the bypassed bank1 and bank2 A_CLK, it made the trigger_enable registers 3.098 ns late at
+  the slow corner. The fourth and fifth steps are written for this database.
 - The post-route repair routes in rounds that end clean, but each round routes every net on a macro pin
   again (DRT-1010).
-- core_clk skew at the slow corner is 0.566 ns against 0.6.
+- core_clk skew at the slow corner is 0.544 ns against 0.6.
 - The cell count is 54% above the first estimate (specification, Size).
 - In one of four trial runs on the second pass's database, the fast session stopped after
   ``write_timing_model`` had written a complete file, with ``invalid command name "f/trc_chip_fast.lib"``.
@@ -352,7 +369,8 @@ Known weaknesses
   on it, so a repeat of ``make handoff`` is the remedy.
 
 The bench simulates the SRAMs on models of its own (``tb/models``), which behave as the kit's models and
-fail a run on any SRAM write while scan_en is high. The bench therefore catches mutant 105 (a trace bank's
-write hold under ``scan_en``), and the scan shift simulation checks the same hold on the final netlist.
+fail a run on any SRAM write while scan_en is high. The bench therefore catches a trace bank's write
+hold under ``scan_en`` stuck open, and the scan shift simulation checks the same hold on the final netlist.
 ``make sram-models`` compares the models with the kit's on random traffic. The parser queue's room rests
-on the traffic rates with about one word of margin (``runs/mutants.rst``).
+on the traffic rates with about one word of margin (runs record "Mutation runs", section Parser queue
+and legal traffic).

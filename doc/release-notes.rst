@@ -2,6 +2,28 @@
 Release notes
 =============
 
+After release 1.3
+=================
+
+Main after release 1.3 is not a release. Its RTL mends five faults of release 1.3, and its database,
+run eco-14, was laid out anew from synthesis. It is not signed off: ``make signoff`` at
+``82dbc0b`` ended ``SIGNOFF FAIL trc_chip (not signed off): 28 passed; failed: electrical`` on a fanout of
+9 on one clock buffer, which stands in ``signoff/pending``. Every target of our own is met, and the hand-off
+views in the README were written from eco-14 for review, not for release.
+
+What changed since 1.3:
+
+- The probe port accepts no beat while the core domain is in reset, and drops whole a packet whose
+  header arrived then.
+- Discarded packets are counted in packet order, after every packet that arrived before them.
+- STATUS.arm_ignored is set in the cycle of the ARM's other effects.
+- VECTOR_COUNT wraps, and the PRE_COUNT rule holds past the wrap.
+- The F-to-TOK assertion's history starts at the end of reset.
+- The specification settles the points that the interface left open and corrects two lines of the model
+  notes.
+- The flow runs on 12 threads with five post-route repairs; the dictionary read branch of eco-9 is kept
+  outside the build.
+
 Release 1.3
 ===========
 
@@ -21,7 +43,28 @@ What changed since 1.2:
   with its fault target.
 
 The database, GDS and hand-off views are unchanged, with the checksums of release 1.2, and the sign-off
-figures in ``runs/signoff.csv`` are the same. The excerpts in ``doc/signoff`` come from the new whole run.
+figures in ``runs/signoff.csv`` are the same.
+
+The hand-off views of releases 1.2 and 1.3, written by ``make handoff`` from eco-9 (database sha256
+``3901ae55...2d16``):
+
+========================= ==================================================================
+View                      sha256 (eco-9, releases 1.2 and 1.3)
+========================= ==================================================================
+``trc_chip.gds``          a1b7104d0567a3966ccfc6c2bc860ca20b6b2e86a9231d15a380159684ca73ed
+``trc_chip.v``            325861e507ec61bd13761b8dd14766277dd561ff89542c13db03f03fe61ccaa9
+``trc_chip_lvs.v``        2ee3f2b94592489fb6b7bcb1a2a8f63c7aa1317621173ae35bd3e3fab94c3af1
+``trc_chip_func.sdc``     68ba3a4ffbcc53c1cf4d23cdd582053bde6d8aaa622158533075640a34f080f0
+``trc_chip_shift.sdc``    09256bfd61269fb5fa57639c458dfc79934159952c52e9622b419423d8bcfb6c
+``trc_chip_slow.spef``    d7ece6c5593ced24bed4d8a0e495d29f24988c9e62f23a92193023989ea228e8
+``trc_chip_fast.spef``    d01a8f9825036a0fce40392eb847587991191d9982c918b4ed28cecfc44fecff
+``trc_chip.lef``          5532c45ed09644f592b6d45f8545e91fefe997814baf1b5fb3dfea6c47535440
+``trc_chip_slow.lib``     01ad4d9ed91f20e5c5ff03280e42aaf6681f4ace7140064817e4088baab3386f
+``trc_chip_fast.lib``     7025d98b6aeae25435eec07f06171a2cce91bb785529feaccf2b8fc13e21b3b3
+``trc_chip_pads.csv``     ef8beb695fbb41c6fff2ef51ac9d36410487824896ff6efd8fd928e882d1dcff
+========================= ==================================================================
+
+The excerpts in ``doc/signoff`` of release 1.3 came from its whole run; they now belong to eco-14.
 
 What is open in 1.3: no check and no target. The known weaknesses stand in the README and the hand-off
 note.

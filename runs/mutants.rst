@@ -421,3 +421,42 @@ The bench is otherwise unchanged, and the draw is the same, since it follows the
 1.8 s of bench time is within the run-to-run spread on this machine noted above. Mutant 108 stays, argued
 equivalent above.
 
+
+The mended RTL
+==============
+
+The RTL of ``27789c8`` changes the text that the draw follows, so both draws are new. A run of
+``signoff run signoff/trc_chip.toml --only lock,design,bench,coverage,mutants -j 4`` on the bench of that
+commit (folder ``build/signoff/function1``) passed, with three survivors::
+
+   note: survivor 26 (all): rtl/trc_probe_rx.sv:128: '~beat_cfg | beat_start' stuck at 1 in
+   '~beat_cfg | beat_start | packet_admitted', in the logic of u_core.u_probe_rx.beat_write
+   note: survivor 94 (control): rtl/trc_probe_rx.sv:128: '~beat_cfg' stuck at 1, in the logic of
+   u_core.u_probe_rx.beat_write
+   note: survivor 109 (control): rtl/trc_dict.sv:395: u_core.u_dict.tok_length[2] stuck at 1
+
+Mutants 26 and 94 both let the data beats of a packet whose header was dropped while the core was in
+reset into the FIFO. No step sent a packet across the moment the probe side learns that the core is out of
+reset, so the ``reset`` run gained one: a write of eight registers whose header arrives while core_clk is
+stopped after a reset and whose data beats arrive after the core has left it, with core_clk started at the
+header and at the fourth data beat. Nothing may apply and no error may count. A copy of the RTL with the
+packet admission removed fails it::
+
+   register 0x04 after a write with core_clk started at beat 0 of it is 0xbad2001, expected 0x0
+
+Mutant 109 is the former 108, equivalent as argued above: the three code lengths all have bit 2 set.
+
+The same round added cases for two discards in one cycle, a good header that closes a cut packet, errors
+held behind queued reads and a CLEAR behind held errors. Each fails on a copy of the RTL with the matching
+one-line fault (two discards counted as one, a lost-mark discard not carried, held errors released while a
+read waits or is busy).
+
+The whole run of ``make signoff`` at ``82dbc0b`` (folder ``build/signoff/trc_chip``) then caught 30 of 30
+in the general draw and 19 of 20 in control logic, with 109 the only survivor::
+
+   PASS  mutants      2 of 2 items passed, 1111 s
+           note: survivor 109 (control): rtl/trc_dict.sv:395: u_core.u_dict.tok_length[2] stuck at 1
+
+Coverage in the same run was 894 of 898 lines and 398 of 406 branches. The lines left are the wrap of
+``vector_count`` and its flag in ``trc_trigger``, which no chip-level run reaches and the trigger wrap
+check covers, and the branches include the saturation of the held packet errors.

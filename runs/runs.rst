@@ -54,6 +54,13 @@ eco-7      post-route     +0.268    0         -0.001    -        0     1,562,091
 eco-7b     post-route     +0.270    0         +0.020    -        0     -           -        closure.rst
 eco-8      post-route     +0.268    0         +0.033    -        0     1,562,146   -        closure.rst
 eco-9      post-route     +0.262    0         +0.033    -        0     1,562,235   -        closure.rst
+synth-4    synthesis      -         -         -         -        -     -           59,166   fourth_pass.rst
+route-6    detailed route +0.365    0         -0.003    -        0     -           -        fourth_pass.rst
+eco-10     post-route     -0.802    -48.93    -0.005    -        0     -           -        fourth_pass.rst
+eco-11     post-route     -0.181    -2.31     +0.002    -        0     -           -        fourth_pass.rst
+eco-12     post-route     +0.078    0         -0.012    -        0     -           -        fourth_pass.rst
+eco-13     post-route     +0.101    0         +0.027    -        0     -           -        fourth_pass.rst
+eco-14     post-route     +0.101    0         +0.007    -        0     1,557,829   -        fourth_pass.rst
 ========== ============== ========= ========= ========= ======== ===== =========== ======== ===========
 
 Runs up to groute-2 used N_TRIG = 8; synth-2 and later runs use N_TRIG = 4, the committed value, and
@@ -81,6 +88,12 @@ leaves out the antenna diodes as the rows above do. eco-9 is the fourth repair, 
 dictionary read pins a clock branch of their own, and the final database. It was first made as a trial
 with a scratch script, and then by the make flow on clean checkouts with the same result (closure.rst);
 its slack is sign-off's.
+
+synth-4 to eco-14 are the fourth pass, the mended RTL of commit ``27789c8`` from an empty build folder on
+12 flow threads. synth-4 counts every cell of the synthesized netlist, buffers, pads and macros included
+(the frozen RTL gave 59,456 so counted). Slack of route-6 to eco-13 is the flow's own extraction, read at
+the start of the next repair; eco-14 is the final database and its slack sign-off's. Its area is our
+target check's, without the antenna diodes.
 
 The stitch-1 slack is a scan input crossing that the SDC then bounded. stitch-2 is the final script and
 SDC, run again to check them, with ideal clocks. The cts-1 figures are those before repair, with the tree

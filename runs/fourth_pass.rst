@@ -1,0 +1,172 @@
+==================
+Fourth full pass
+==================
+
+The fourth pass took the mended RTL (commit ``27789c8``, five faults of release 1.3) from synthesis to a
+routed and repaired database on a new machine, with an empty build folder and 12 flow threads. Every
+stage is the make flow's, and the post-route repairs ran pass by pass as the recipe of ``mk/flow.mk`` runs
+them, so that each pass could be judged before the next was written.
+
+What changed
+============
+
+The RTL change is small in cells and touches the probe receiver, the parser, the registers and the
+trigger unit:
+
+- ``trc_probe_rx`` writes a beat into the probe FIFO only once the core domain is out of reset, through a
+  two-flop synchronizer of ``core_rst_n`` in probe_clk, and keeps a packet whose header was dropped out of
+  the FIFO to its end.
+- ``trc_probe_parser`` holds discarded packets' errors and carries them in the next header pushed (its
+  ignored bits 23:16), so that they count in packet order. ``trc_regs`` steps PACKET_ERROR_COUNT by the
+  number carried.
+- ``trc_trigger`` reports an ignored ARM in the cycle of the state decision, and VECTOR_COUNT wraps with a
+  flag that keeps the PRE_COUNT rule true past 2^32 vectors.
+- The F-to-TOK assertion of ``trc_core`` keeps its history in registers that reset clears. Synthesis
+  removes them with the assertion.
+
+Synthesis gave 59,166 cells with buffers, pads and macros, against 59,456 for the frozen RTL. The
+crossing of the new synchronizer falls under the existing bound from core_clk to probe_clk registers, whose
+reason in the SDC now names it.
+
+Stage figures
+=============
+
+Slack in ns at the slow corner for setup and the fast corner for hold, from the flow's own extraction at
+the start of the next pass (sign-off's on the final database), with the target check's misses.
+
+========== ========== ========= ========== =====================================================
+Run        Setup      TNS       Hold       Note
+========== ========== ========= ========== =====================================================
+route-6    +0.365     0         -0.003     detailed route 0 violations, antennas repaired
+eco-10     -0.802     -48.93    -0.005     first repair; store fast +0.009 (bank0), skew 0.579
+eco-11     -0.181     -2.31     +0.002     second repair; offsets all inside their windows
+eco-12     +0.078     0         -0.012     third repair
+eco-13     +0.101     0         +0.027     fourth repair; core_clk skew 0.731 at slow
+eco-14     +0.101     0          +0.007     fifth repair, the final database; sign-off's slack
+========== ========== ========= ========== =====================================================
+
+The routed design before repair was better than route-5's (+0.365 against +0.243 ns of setup), and the
+store column's two far pins, bank3 and the signature RAM, came out 0.48 ns early at slow as they did on
+route-5. The first repair set them with one delay cell each, as before.
+
+First repair: the antenna round's short
+=======================================
+
+The first repair's second routing round ended clean, but its antenna repair then left one short that the
+router kept through every iteration::
+
+   violation type: Short
+   	srcs: net:net42475 net:net43463
+   	bbox = (1548.3800, 2133.4950) - (1548.5300, 2134.1650) on Layer Metal2
+   Error: eco_route.tcl, 138 antenna round 1 left 2 router violations
+
+An antenna round routed all nets at once and stopped the run on any violation. It now passes what it
+leaves to the next round as that round's violations (``flow/eco_route.tcl``), which frees the nets around
+them. The third round then routed clean, its antenna repair moved cells and left 39 nets without wires, the
+fourth routed those with 8 clock-net shorts on Metal2, and the fifth ended clean. Five rounds were the old
+limit, so a repair may now take eight; a round that does not lower the count still stops the run.
+
+Setup after the first repair
+============================
+
+The first repair read +0.368 ns of setup on its estimate and came out at -0.802 ns once routed. The worst
+path, from ``u_core.u_dict.l2_vector[28]`` to a fresh bit of dictionary set 138, ran through a delay cell
+that the repair's hold step had put on the flop's output for a scan input, where it also drove the
+functional fanout::
+
+   2    0.014    0.118    0.663    3.767 ^ hold43216/X (sg13g2_dlygate4sd3_1)
+   9    0.175    0.561    0.475    4.400 ^ fanout44060/X (sg13g2_buf_2)
+   8    0.187    0.601    0.708    5.109 ^ fanout44059/X (sg13g2_buf_2)
+
+``hold43216`` drove ``place39169``, the head of the functional tree, and the SCD pin of
+``u_core.u_regs.g_buffer[12].buffer_register[12]``, the next flop of the chain. The second and third
+repairs mended the rest of the path by sizing but could not remove the cell (-0.181, then +0.078 ns), and
+the third left a hold miss of 12 ps. The fourth repair therefore hangs the functional loads of every delay
+cell that also serves a scan input back on the cell's input net (``flow/eco.tcl``, SCAN HOLD DELAY CELLS)
+before it repairs hold again. It found five such cells::
+
+   hold43216 keeps its scan input, 1 functional loads moved to u_core.u_dict.l2_vector\[28\]
+   hold43241 keeps its scan input, 1 functional loads moved to u_core.u_dict.l0_set\[2\]
+   hold43883 keeps its scan input, 1 functional loads moved to u_core.u_packer.g_bank\[0\].address_q\[6\]
+
+and ended at +0.101 ns of setup and +0.027 ns of hold.
+
+core_clk skew after the fourth repair
+=====================================
+
+Our target check on the fourth repair's database missed one target::
+
+   skew core_clk slow         0.731 ns (2.367 to 3.098, 10229 registers) 0.6 ns                       FAIL
+
+Only the four ``u_core.u_regs.trigger_enable`` registers lay above 2.923 ns. Their clock passed
+``clock_sharpen_044331``, a buffer that the third repair's clock pin slew step had put in front of the
+trigger_enable clock gate on ``clknet_3_4_0``. That net's slew had risen when the second repair hung
+bank1 and bank2 A_CLK on it directly (0.356 pF on its buf_16, 0.22 ns of slew at the buffer's input), and
+the buffer added 0.249 ns::
+
+   8    0.356    0.140    0.209   10.927 ^ clkbuf_3_4_0_core_clk_core_regs/X (sg13g2_buf_16)
+   1    0.007    0.037    0.249   11.176 ^ clock_sharpen_044331/X (sg13g2_buf_8)
+   1    0.019    0.138    0.201   11.377 ^ u_core.u_regs.u_trigger_enable_gate.u_gate/GCLK (sg13g2_slgcp_1)
+
+A fifth repair feeds that buffer from ``clknet_2_2_0``, one level up the tree (``flow/eco.tcl``, LATE
+CLOCK GATE). The target check then met every target::
+
+   skew core_clk slow         0.544 ns (2.367 to 2.911, 10229 registers) 0.6 ns                       PASS
+   offset store fast          -0.099 to -0.055 ns                      -0.15 ns within 150 ps       PASS
+
+``clknet_2_2_0`` already drove eight pins, though, and the buffer made nine, over the Liberty fanout limit
+of 8 that sign-off holds (section Sign-off). The step should have walked up the tree to the first net with
+room. A trial of that rule (``/tmp`` copy of ``flow/eco.tcl``, 4 threads, a copy of the build) fed the buffer
+from ``clknet_1_1_0``, which has two loads::
+
+   clock_sharpen_044331 in front of u_core.u_regs.u_trigger_enable_gate.u_gate now fed from clknet_1_1_0_core_clk_core_regs
+
+TRIAL_RESULT
+
+The old fourth repair
+=====================
+
+The fourth repair of release 1.3 gave way1 and way3 A_CLK a clock branch of their own from
+``clknet_2_0_0``, a step written for eco-9's tree. On this database those pins came out inside their
+window from the first repair on, so the step is not in the build. It is kept as
+``flow/eco_dictionary_read_branch.tcl``, the section of ``flow/eco.tcl`` as it ran at commit ``eaf6f74``.
+
+Sign-off
+========
+
+``make signoff`` at ``82dbc0b`` on eco-14 first failed crossings on the new synchronizer, which had no
+``[[crossing]]`` entry::
+
+   fail unlisted/func: 1 crossings with no [[crossing]] entry: u_core_reset_sync.second_stage (core_clk)
+   to u_core.u_probe_rx.u_core_ready_sync.sync_stage1 (probe_clk)
+
+That run was stopped, the crossing listed as a synchronizer with its reason, ``signoff run --only
+crossings`` passed 8 of 8, and the whole run was started again. It ended::
+
+   SIGNOFF FAIL trc_chip (not signed off): 28 passed; failed: electrical; not applicable: frozen,
+   rebuilt, levels, faults, record
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_2_2_0_core_clk_core_regs/X 9 (at most 8)
+
+The item stands in ``signoff/pending``. Every other check passed, mutants among them (30 of 30, and 19 of
+20 in control logic with 109 left, the former 108).
+
+============================== ====================== ======================
+Figure                         eco-9 (release 1.3)    eco-14
+============================== ====================== ======================
+Sign-off verdict               SIGNOFF PASS           SIGNOFF FAIL (fanout)
+Setup, func, slow (ns)         +0.262                 +0.101
+Hold, func, fast (ns)          +0.033                 +0.011
+Hold, worst of both modes (ns) +0.033                 +0.007 (shift, slow)
+core_clk skew, slow (ns)       0.566                  0.544
+Offset pins in their window    13 of 13               13 of 13
+Utilization, sign-off          52.49%                 52.42%
+Power on the workload (mW)     61.93                  61.27
+IR drop VDD / VSS              0.40% / 0.35%          0.39% / 0.36%
+============================== ====================== ======================
+
+
+What was not run
+================
+
+- The database was built once. A second build from an empty folder, which would show that ``make``
+  repeats it byte for byte at 12 threads, was not made.

@@ -4,19 +4,19 @@ Planned against achieved offsets (ns), from `build/flow/final.odb` with `build/f
 
 | Group | Pin | Plan | Slow | Fast | 150 ps window | Verdict |
 |---|---|---|---|---|---|---|
-| dict_read | all | -0.15 | -0.120 to -0.059 | -0.043 to -0.007 | -0.30 to +0.00 | met |
-| dict_write | all | -0.10 | -0.122 to -0.040 | -0.043 to +0.010 | -0.25 to +0.05 | met |
-| store | all | -0.15 | -0.226 to -0.151 | -0.108 to -0.074 | -0.30 to +0.00 | met |
-| dict_read | way0 A_CLK | -0.15 | -0.120 | -0.043 | -0.30 to +0.00 | met |
-| dict_read | way1 A_CLK | -0.15 | -0.069 | -0.009 | -0.30 to +0.00 | met |
-| dict_read | way2 A_CLK | -0.15 | -0.119 | -0.042 | -0.30 to +0.00 | met |
-| dict_read | way3 A_CLK | -0.15 | -0.059 | -0.007 | -0.30 to +0.00 | met |
-| dict_write | way0 B_CLK | -0.10 | -0.122 | -0.043 | -0.25 to +0.05 | met |
-| dict_write | way1 B_CLK | -0.10 | -0.065 | -0.007 | -0.25 to +0.05 | met |
-| dict_write | way2 B_CLK | -0.10 | -0.040 | +0.010 | -0.25 to +0.05 | met |
-| dict_write | way3 B_CLK | -0.10 | -0.064 | -0.006 | -0.25 to +0.05 | met |
-| store | bank0 A_CLK | -0.15 | -0.226 | -0.108 | -0.30 to +0.00 | met |
-| store | bank1 A_CLK | -0.15 | -0.151 | -0.079 | -0.30 to +0.00 | met |
-| store | bank2 A_CLK | -0.15 | -0.187 | -0.074 | -0.30 to +0.00 | met |
-| store | bank3 A_CLK | -0.15 | -0.211 | -0.087 | -0.30 to +0.00 | met |
-| store | signature A_CLK | -0.15 | -0.215 | -0.089 | -0.30 to +0.00 | met |
+| dict_read | all | -0.15 | -0.157 to -0.046 | -0.071 to -0.017 | -0.30 to +0.00 | met |
+| dict_write | all | -0.10 | -0.156 to -0.107 | -0.071 to -0.056 | -0.25 to +0.05 | met |
+| store | all | -0.15 | -0.238 to -0.193 | -0.099 to -0.055 | -0.30 to +0.00 | met |
+| dict_read | way0 A_CLK | -0.15 | -0.157 | -0.071 | -0.30 to +0.00 | met |
+| dict_read | way1 A_CLK | -0.15 | -0.050 | -0.019 | -0.30 to +0.00 | met |
+| dict_read | way2 A_CLK | -0.15 | -0.155 | -0.071 | -0.30 to +0.00 | met |
+| dict_read | way3 A_CLK | -0.15 | -0.046 | -0.017 | -0.30 to +0.00 | met |
+| dict_write | way0 B_CLK | -0.10 | -0.156 | -0.071 | -0.25 to +0.05 | met |
+| dict_write | way1 B_CLK | -0.10 | -0.108 | -0.057 | -0.25 to +0.05 | met |
+| dict_write | way2 B_CLK | -0.10 | -0.155 | -0.070 | -0.25 to +0.05 | met |
+| dict_write | way3 B_CLK | -0.10 | -0.107 | -0.056 | -0.25 to +0.05 | met |
+| store | bank0 A_CLK | -0.15 | -0.193 | -0.055 | -0.30 to +0.00 | met |
+| store | bank1 A_CLK | -0.15 | -0.223 | -0.083 | -0.30 to +0.00 | met |
+| store | bank2 A_CLK | -0.15 | -0.222 | -0.082 | -0.30 to +0.00 | met |
+| store | bank3 A_CLK | -0.15 | -0.230 | -0.096 | -0.30 to +0.00 | met |
+| store | signature A_CLK | -0.15 | -0.238 | -0.099 | -0.30 to +0.00 | met |
