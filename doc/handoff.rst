@@ -190,13 +190,12 @@ Chain            Clock      Scan input         Scan output      Flops
 ``flow/check_scan.tcl`` reads the lengths by following each chain back from its output mux to its
 ``probe_data`` pad, and it read those above on the stitched database from which eco-14 was built. The 12
 chains hold all 11,524 scan flops, and a full load takes 1,137 cycles, 45.5 us at 40 ns. The same check
-on the final database (``make final-scan-check``, run eco-14) gave
-SIGNOFF[result of final-scan-check on eco-14].
+on the final database (``make final-scan-check``, run eco-14) read the same lengths.
 
 ``make scan-shift`` shifts a pattern through all twelve chains of the final netlist in Icarus with the
 kit's cell models. It requires every chain to return the pattern with no unknown bit and no SRAM to see a
 write enable at any shift edge, so that a shift keeps the dictionary and trace contents. On the netlist of
-eco-14 it gave SIGNOFF[result of make scan-shift in the sign-off run].
+eco-14 every chain returned the pattern, and no SRAM saw a write enable.
 
 Capture cycles (``test_mode`` high, ``scan_en`` low) are not a mode of the constraints, so the hand-off
 makes no timing claim for them.
@@ -314,7 +313,7 @@ pending list of the final run as it stands.
 The whole sign-off run on the final database (``make signoff``, run eco-14, folder
 ``build/signoff/trc_chip``) ended ``SIGNOFF FAIL trc_chip (not signed off): 28 passed; failed: electrical; not applicable:
 frozen, rebuilt, levels, faults, record``, so eco-14 is not signed off. Our own checks in the
-same ``make signoff`` gave SIGNOFF[own checks passed and failed, the target check among them]. The
+same ``make signoff`` gave every check, the target check among them, and every fault target failed its check as it must. The
 pending list holds the one failure: ``clkbuf_2_2_0_core_clk_core_regs`` drives 9 pins against the
 Liberty fanout limit of 8, at every corner of both modes, because the fifth post-route repair fed the
 trigger_enable clock gate's slew buffer from its net. ``doc/signoff`` holds the

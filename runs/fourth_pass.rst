@@ -121,7 +121,17 @@ from ``clknet_1_1_0``, which has two loads::
 
    clock_sharpen_044331 in front of u_core.u_regs.u_trigger_enable_gate.u_gate now fed from clknet_1_1_0_core_clk_core_regs
 
-TRIAL_RESULT
+The trial routed clean in two rounds and extracted to +0.101 ns of setup and +0.011 ns of hold, and our
+target check on it met every target (core_clk skew 0.539 ns at slow, 2.367 to 2.906 ns). ``signoff run
+--only electrical,slack -D database=`` on the trial's database passed slack (39 of 39) and every electrical
+item but the pending row, under which nothing failed any more::
+
+   fail pending/fanout/*: nothing fails under the pending row trc_chip:electrical:fanout/*: remove the row
+
+The trial ran the fifth repair on 4 threads after four repairs on 12, so ``make`` cannot repeat its
+database, and no whole sign-off run was made on it. The committed flow keeps the step as it ran for
+eco-14; the next pass takes the walk up the tree into ``flow/eco.tcl`` and runs the fifth repair, the GDS
+and the whole sign-off again.
 
 The old fourth repair
 =====================

@@ -15,19 +15,18 @@ RAM in a column under the north edge on the east side, the pad ring around the c
 
 ## Status
 
-Main holds the RTL that mends five faults of release 1.3, laid out anew from synthesis. It is not signed off: the
-whole run of `make signoff` on its database ended `SIGNOFF FAIL` on one check, electrical, where one
-clock buffer drives 9 pins against a limit of 8 (section Sign-off). Every other check passed, and our
-target check met every target.
-Release 1.3 (tag `v1.3`, commit `eaf6f74`, database eco-9) stays the last release; no release run was
-made on this database.
+Main holds the RTL that mends five faults of release 1.3, laid out anew from synthesis as run eco-14.
+It is not signed off. The whole run of `make signoff` on eco-14 ended `SIGNOFF FAIL` on one check,
+electrical, where one clock buffer drives 9 pins against a limit of 8 (section Sign-off). Every other
+check passed, and our target check met every target. Release 1.3 (tag `v1.3`, commit `eaf6f74`,
+database eco-9) stays the last release, and no release run was made on eco-14.
 
 RTL freeze is declared at commit `d296596` (one clock gate per dictionary set); an RTL change after it
 needs a reason from a report, a review or a failing test, named in its commit. The mend of commit
 `27789c8` has a failing test for each fault. The outline was fixed at freeze for 52% in the routed
 design: core 2,100 x 2,646 um, die 2,860 x 3,402 um (specification, Floorplan).
 
-What closed in this round:
+What changed in this round:
 
 - The probe port no longer accepts beats while the core domain is in reset. With core_clk stopped
   through a reset the FIFO had taken 32 beats, which the core later counted as dropped vectors and an
@@ -145,8 +144,10 @@ against the Liberty limit of 8:
 
 The fifth post-route repair fed the trigger_enable gate's slew buffer from that net, which already drove
 8 pins. The item stands in `signoff/pending` with this reason. The step must walk up the tree to a net
-with room (`clknet_1_1_0`, with 2 loads); a trial of that change on a copy of the fourth repair's database
-is recorded in `runs/fourth_pass.rst`, and the committed flow does not yet carry it.
+with room (`clknet_1_1_0`, with 2 loads). A trial of that change on a copy of the fourth repair's database,
+on 4 threads, met every target of ours and passed sign-off's slack and electrical checks, the fanout
+included (`runs/fourth_pass.rst`). The committed flow does not yet carry it, since no whole sign-off run
+was made on such a database.
 
 The timing figures of the run: setup +0.101 ns (func, slow), +1.584 ns (shift, slow); hold +0.011 ns
 (func, fast), +0.012 ns (shift, fast) and +0.007 ns (shift, slow); worst clock pin slew 105 ps at
@@ -155,7 +156,12 @@ typical; `rtl_simulation_s` 13.9 s.
 The configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of
 over 10,000 cells does; the main rules and density stay.
 
-Our own checks in the same `make signoff`, on the same database: OWN_RESULT
+Our own checks in the same `make signoff`, on the same database: the target check (every target
+passed), the floorplan check, the scan chain check, the scan shift simulation of all twelve chains on the
+final netlist with the write enables of all nine SRAMs (`make scan-shift`), the four-state reset simulation
+on the RTL and on the final netlist (`make reset-sim`, `reset-sim-final`), the comparison of the bench's
+SRAM models with the kit's (`make sram-models`) and the trigger wrap check (`make trigger-wrap`). Every
+fault target failed its check as it must.
 
 Known weaknesses:
 
