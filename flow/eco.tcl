@@ -365,8 +365,8 @@ puts "Clock nets given a buffer for slew: $sharpened"
 # The second repair hung bank1 and bank2 A_CLK on clknet_3_4_0, whose slew then led the third to put a
 # sharpen buffer in front of the trigger_enable clock gate on that net. The buffer made the four
 # trigger_enable registers 3.098 ns late at slow against an earliest register at 2.367 ns, over the skew
-# target. The fifth repair feeds that buffer from the net one level up the tree, whose driver sits about
-# 250 um away, which takes out most of the delay that the slow edge on clknet_3_4_0 cost.
+# target. The fifth repair feeds that buffer from the nearest net up the tree that has room under the
+# fanout limit of 8. The net one level up already drives 8 pins, so the walk must not stop there.
 if {$start eq "repaired_4"} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clock_sharpen_* [$inst getName]]} {
@@ -381,8 +381,23 @@ if {$start eq "repaired_4"} {
     if {![string match *u_trigger_enable_gate* $gated]} {
       continue
     }
-    set tree_driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
-    set upper [[$tree_driver findITerm A] getNet]
+    set upper [[$inst findITerm A] getNet]
+    while {1} {
+      set tree_output [$upper getFirstOutput]
+      if {$tree_output eq "NULL"} {
+        error "no tree net with fanout room above [[[$inst findITerm A] getNet] getName]"
+      }
+      set upper [[[$tree_output getInst] findITerm A] getNet]
+      set loads 0
+      foreach iterm [$upper getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads < 8} {
+        break
+      }
+    }
     [$inst findITerm A] disconnect
     [$inst findITerm A] connect $upper
     puts "[$inst getName] in front of $gated now fed from [$upper getName]"
