@@ -7,12 +7,11 @@ Suni-TRC is a trace capture die in IHP SG13G2 with its own pad ring, implemented
 views below. The ports, registers and functional behaviour are in :doc:`interface`, and the derivation of
 the budgets and the floorplan is in the specification's Timing and floorplan section.
 
-Every figure here names the run or database that gave it. The final database is run eco-14, route-6
-with five post-route repairs, built from an empty build folder on 12 flow threads. The clock, offset and
+Every figure here names the run or database that gave it. The final database is run eco-15, route-6
+with five post-route repairs, built on 12 flow threads. The clock, offset and
 area figures are those of our target check on it (``make check-targets``), which passed every target,
 with 52.39% utilization without the antenna diodes and hold cells at 0.82% of the cell area. The other
-figures are those of its whole sign-off run (``make signoff``), whose verdict is under Open and waived
-items.
+figures are those of its whole sign-off run (``make signoff``), which ended ``SIGNOFF PASS``.
 
 .. contents::
    :local:
@@ -140,14 +139,14 @@ three clocks at 25 MHz from one tester clock, in phase. Both modes keep the same
 crossings, because the scan flops time their functional inputs in every mode. There are no generated or
 divided clocks.
 
-On the final database (run eco-14, ``make check-targets``) the core_clk registers see 2.911 ns of
-insertion from the pad at the slow corner and 1.312 ns at the fast one. The registers of each clock
+On the final database (run eco-15, ``make check-targets``) the core_clk registers see 2.906 ns of
+insertion from the pad at the slow corner and 1.294 ns at the fast one. The registers of each clock
 spread as follows:
 
 ========== ========= ========= =======
 Clock      Slow      Fast      Limit
 ========== ========= ========= =======
-core_clk   0.544 ns  0.275 ns  0.6 ns
+core_clk   0.539 ns  0.257 ns  0.6 ns
 probe_clk  0.259 ns  0.098 ns  0.5 ns
 rd_clk     0.249 ns  0.090 ns  0.5 ns
 ========== ========= ========= =======
@@ -188,14 +187,14 @@ Chain            Clock      Scan input         Scan output      Flops
 ================ ========== ================== ================ =======
 
 ``flow/check_scan.tcl`` reads the lengths by following each chain back from its output mux to its
-``probe_data`` pad, and it read those above on the stitched database from which eco-14 was built. The 12
+``probe_data`` pad, and it read those above on the stitched database from which eco-15 was built. The 12
 chains hold all 11,524 scan flops, and a full load takes 1,137 cycles, 45.5 us at 40 ns. The same check
-on the final database (``make final-scan-check``, run eco-14) read the same lengths.
+on the final database (``make final-scan-check``, run eco-15) read the same lengths.
 
 ``make scan-shift`` shifts a pattern through all twelve chains of the final netlist in Icarus with the
 kit's cell models. It requires every chain to return the pattern with no unknown bit and no SRAM to see a
 write enable at any shift edge, so that a shift keeps the dictionary and trace contents. On the netlist of
-eco-14 every chain returned the pattern, and no SRAM saw a write enable.
+eco-15 every chain returned the pattern, and no SRAM saw a write enable.
 
 Capture cycles (``test_mode`` high, ``scan_en`` low) are not a mode of the constraints, so the hand-off
 makes no timing claim for them.
@@ -235,7 +234,7 @@ puts delay cells in front of an output pad wherever the fast corner needs them t
 The probe inputs' hold is met by delay cells at the input registers, against probe_clk's insertion.
 
 The slack against these windows, in mode ``func``, is below, written by ``make offset-table`` from the
-final database (run eco-14) with its extracted parasitics. It follows sign-off's extraction and corner
+final database (run eco-15) with its extracted parasitics. It follows sign-off's extraction and corner
 scaling. Sign-off's slack check on the same database gave these ports
 no negative slack, with the rest of the design.
 
@@ -260,7 +259,7 @@ TopMetal2 pin shapes. It leaves out the pads' own current, and IOVDD and IOVSS a
 they feed no logic cell or macro. The limit is 3% on each rail. Since the chip is one level, the whole
 limit belongs to it and the package's drop is on top.
 
-The whole sign-off run on the final database (run eco-14) gave these figures:
+The whole sign-off run on the final database (run eco-15) gave these figures:
 
 ===================== =========================== ============================================================
 Figure                Value                       Split
@@ -289,18 +288,18 @@ store       A_CLK of the four trace banks and the signature   -0.15 ns
             RAM
 =========== ================================================= ========
 
-On the final database (run eco-14, ``make offset-table``) the groups landed as below, in ns. All
+On the final database (run eco-15, ``make offset-table``) the groups landed as below, in ns. All
 thirteen pins lie within their window at both corners. The closest to the window's late edge are way1 and
-way3 A_CLK at the fast corner, 19 and 17 ps inside it. The offset sweep in the specification's Timing
+way3 A_CLK at the fast corner, 18 and 16 ps inside it. The offset sweep in the specification's Timing
 section puts every pin inside its timing window. There the closest are the signature RAM at the fast
 corner, 10 ps from its data hold edge, and bank 3 at the fast corner, 33 ps from it.
 
 =========== ======== ==================== ====================
 Group       Plan     Slow                 Fast
 =========== ======== ==================== ====================
-dict_read   -0.15    -0.157 to -0.046     -0.071 to -0.017
-dict_write  -0.10    -0.156 to -0.107     -0.071 to -0.056
-store       -0.15    -0.238 to -0.193     -0.099 to -0.055
+dict_read   -0.15    -0.155 to -0.045     -0.070 to -0.016
+dict_write  -0.10    -0.155 to -0.106     -0.070 to -0.055
+store       -0.15    -0.237 to -0.217     -0.098 to -0.077
 =========== ======== ==================== ====================
 
 Open and waived items
@@ -310,16 +309,16 @@ Every check that sign-off runs and that does not pass stands in ``signoff/pendin
 reason, and every target of our own in the same file under its own key. The hand-off carries the
 pending list of the final run as it stands.
 
-The whole sign-off run on the final database (``make signoff``, run eco-14, folder
-``build/signoff/trc_chip``) ended ``SIGNOFF FAIL trc_chip (not signed off): 28 passed; failed: electrical; not applicable:
-frozen, rebuilt, levels, faults, record``, so eco-14 is not signed off. Our own checks in the
-same ``make signoff`` gave every check, the target check among them, and every fault target failed its check as it must. The
-pending list holds the one failure: ``clkbuf_2_2_0_core_clk_core_regs`` drives 9 pins against the
-Liberty fanout limit of 8, at every corner of both modes, because the fifth post-route repair fed the
-trigger_enable clock gate's slew buffer from its net. ``doc/signoff`` holds the
+The whole sign-off run on the final database (``make signoff`` at ``b1be7b6``, run eco-15, folder
+``build/signoff/trc_chip``) ended ``SIGNOFF PASS trc_chip: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record``. Our own checks in the same ``make signoff`` passed, the target check among them,
+and every fault target failed its check as it must. The pending list is empty. ``doc/signoff`` holds the
 short excerpts of the whole run's reports that ``reports/`` carries in full.
 
-No release run was made on eco-14. Release 1.3, on run eco-9, is the last release.
+The release run on the same build (``signoff run --release``) ended ``SIGNOFF PASS trc_chip: 30 passed;
+not applicable: frozen, rebuilt, levels, faults``. The run used the build folder of the first build. A rebuild from a clean checkout of the same commit
+diverged in the first post-route repair and gives a different database (README, Status), so eco-15 is
+not released. Release 1.3, on run eco-9, is the last release.
 
 Sign-off accepts some conditions by a written reason in ``signoff/trc_chip.toml``, and these are not
 failures:
@@ -355,12 +354,12 @@ Known weaknesses
   The first sets the macro clock pins on the extracted routes and repairs timing, and the later ones set
   the late macro pins by their pin buffer's size or tap net and share tie cells. The fourth takes the
   delay cells that serve a scan input off their driver's functional loads. The fifth feeds the slew buffer
-  of the trigger_enable clock gate from ``clknet_2_2_0``, one tree level up, because on ``clknet_3_4_0``,
-  which carries the bypassed bank1 and bank2 A_CLK, it made the trigger_enable registers 3.098 ns late at
-  the slow corner. The fourth and fifth steps are written for this database.
+  of the trigger_enable clock gate from the nearest tree net above it with room under the fanout limit
+  (``clknet_1_1_0``), because on ``clknet_3_4_0``, which carries the bypassed bank1 and bank2 A_CLK, it
+  made the trigger_enable registers 3.098 ns late at the slow corner. The fourth and fifth steps are written for this database.
 - The post-route repair routes in rounds that end clean, but each round routes every net on a macro pin
   again (DRT-1010).
-- core_clk skew at the slow corner is 0.544 ns against 0.6.
+- core_clk skew at the slow corner is 0.539 ns against 0.6.
 - The cell count is 54% above the first estimate (specification, Size).
 - In one of four trial runs on the second pass's database, the fast session stopped after
   ``write_timing_model`` had written a complete file, with ``invalid command name "f/trc_chip_fast.lib"``.

@@ -6,10 +6,11 @@ After release 1.3
 =================
 
 Main after release 1.3 is not a release. Its RTL mends five faults of release 1.3, and its database,
-run eco-14, was laid out anew from synthesis. It is not signed off: ``make signoff`` at
-``82dbc0b`` ended ``SIGNOFF FAIL trc_chip (not signed off): 28 passed; failed: electrical`` on a fanout of
-9 on one clock buffer, which stands in ``signoff/pending``. Every target of our own is met, and the hand-off
-views in the README were written from eco-14 for review, not for release.
+run eco-15, was laid out anew from synthesis. ``make signoff`` at ``b1be7b6`` ended ``SIGNOFF PASS trc_chip:
+29 passed; not applicable: frozen, rebuilt, levels, faults, record``, with every own check passing and every
+target of our own met. It ran on the build folder of the first build, and a rebuild from a clean checkout
+diverges in the first post-route repair (README, Status), so eco-15 is not released. The hand-off views in
+the README were written from eco-15 for review.
 
 What changed since 1.3:
 
@@ -22,7 +23,8 @@ What changed since 1.3:
 - The specification settles the points that the interface left open and corrects two lines of the model
   notes.
 - The flow runs on 12 threads with five post-route repairs; the dictionary read branch of eco-9 is kept
-  outside the build.
+  outside the build. The fifth repair feeds the trigger_enable clock gate's slew buffer from the nearest
+  tree net above it with room under the fanout limit.
 
 Release 1.3
 ===========
@@ -64,7 +66,7 @@ View                      sha256 (eco-9, releases 1.2 and 1.3)
 ``trc_chip_pads.csv``     ef8beb695fbb41c6fff2ef51ac9d36410487824896ff6efd8fd928e882d1dcff
 ========================= ==================================================================
 
-The excerpts in ``doc/signoff`` of release 1.3 came from its whole run; they now belong to eco-14.
+The excerpts in ``doc/signoff`` of release 1.3 came from its whole run; they now belong to eco-15.
 
 What is open in 1.3: no check and no target. The known weaknesses stand in the README and the hand-off
 note.

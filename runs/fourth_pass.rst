@@ -42,7 +42,8 @@ eco-10     -0.802     -48.93    -0.005     first repair; store fast +0.009 (bank
 eco-11     -0.181     -2.31     +0.002     second repair; offsets all inside their windows
 eco-12     +0.078     0         -0.012     third repair
 eco-13     +0.101     0         +0.027     fourth repair; core_clk skew 0.731 at slow
-eco-14     +0.101     0          +0.007     fifth repair, the final database; sign-off's slack
+eco-14     +0.101     0         +0.007     fifth repair, one level up; fanout 9 on clkbuf_2_2_0
+eco-15     +0.101     0         +0.011     fifth repair again, walk up the tree; final database
 ========== ========== ========= ========== =====================================================
 
 The routed design before repair was better than route-5's (+0.365 against +0.243 ns of setup), and the
@@ -108,30 +109,23 @@ the buffer added 0.249 ns::
    1    0.007    0.037    0.249   11.176 ^ clock_sharpen_044331/X (sg13g2_buf_8)
    1    0.019    0.138    0.201   11.377 ^ u_core.u_regs.u_trigger_enable_gate.u_gate/GCLK (sg13g2_slgcp_1)
 
-A fifth repair feeds that buffer from ``clknet_2_2_0``, one level up the tree (``flow/eco.tcl``, LATE
-CLOCK GATE). The target check then met every target::
+A fifth repair first fed that buffer from ``clknet_2_2_0``, one level up the tree. The target check then
+met every target (eco-14)::
 
    skew core_clk slow         0.544 ns (2.367 to 2.911, 10229 registers) 0.6 ns                       PASS
    offset store fast          -0.099 to -0.055 ns                      -0.15 ns within 150 ps       PASS
 
 ``clknet_2_2_0`` already drove eight pins, though, and the buffer made nine, over the Liberty fanout limit
-of 8 that sign-off holds (section Sign-off). The step should have walked up the tree to the first net with
-room. A trial of that rule (``/tmp`` copy of ``flow/eco.tcl``, 4 threads, a copy of the build) fed the buffer
-from ``clknet_1_1_0``, which has two loads::
+of 8 that sign-off holds, and the whole sign-off run failed on it (section Sign-off). The step now walks up
+the tree to the first net with fewer than eight loads (``flow/eco.tcl``, LATE CLOCK GATE). On this tree
+that is ``clknet_1_1_0``, which had two::
 
    clock_sharpen_044331 in front of u_core.u_regs.u_trigger_enable_gate.u_gate now fed from clknet_1_1_0_core_clk_core_regs
 
-The trial routed clean in two rounds and extracted to +0.101 ns of setup and +0.011 ns of hold, and our
-target check on it met every target (core_clk skew 0.539 ns at slow, 2.367 to 2.906 ns). ``signoff run
---only electrical,slack -D database=`` on the trial's database passed slack (39 of 39) and every electrical
-item but the pending row, under which nothing failed any more::
-
-   fail pending/fanout/*: nothing fails under the pending row trc_chip:electrical:fanout/*: remove the row
-
-The trial ran the fifth repair on 4 threads after four repairs on 12, so ``make`` cannot repeat its
-database, and no whole sign-off run was made on it. The committed flow keeps the step as it ran for
-eco-14; the next pass takes the walk up the tree into ``flow/eco.tcl`` and runs the fifth repair, the GDS
-and the whole sign-off again.
+The fifth repair was run again from the fourth's database with the recipe's commands on 12 threads
+(eco-15). It routed clean in two rounds and read +0.101 ns of setup and +0.011 ns of hold on the flow's
+extraction, the same as eco-14. A trial of the same step on a 4-thread copy had given the same slack and a
+core_clk skew of 0.539 ns at slow.
 
 The old fourth repair
 =====================
@@ -157,26 +151,49 @@ crossings`` passed 8 of 8, and the whole run was started again. It ended::
    rebuilt, levels, faults, record
    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_2_2_0_core_clk_core_regs/X 9 (at most 8)
 
-The item stands in ``signoff/pending``. Every other check passed, mutants among them (30 of 30, and 19 of
-20 in control logic with 109 left, the former 108).
+With the walk up the tree in the fifth repair (eco-15), ``make signoff`` at ``b1be7b6`` ended::
 
-============================== ====================== ======================
-Figure                         eco-9 (release 1.3)    eco-14
-============================== ====================== ======================
-Sign-off verdict               SIGNOFF PASS           SIGNOFF FAIL (fanout)
-Setup, func, slow (ns)         +0.262                 +0.101
-Hold, func, fast (ns)          +0.033                 +0.011
-Hold, worst of both modes (ns) +0.033                 +0.007 (shift, slow)
-core_clk skew, slow (ns)       0.566                  0.544
-Offset pins in their window    13 of 13               13 of 13
-Utilization, sign-off          52.49%                 52.42%
-Power on the workload (mW)     61.93                  61.27
-IR drop VDD / VSS              0.40% / 0.35%          0.39% / 0.36%
-============================== ====================== ======================
+   PASS  electrical   19 of 19 items passed, 240 s
+   PASS  slack        39 of 39 items passed, 249 s
+   SIGNOFF PASS trc_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+Our own checks passed in the same run, and every fault target failed its check as it must. Mutants were
+30 of 30, and 19 of 20 in control logic with 109 left, the former 108.
+
+The release run on the same build, with the record of that run committed, ended::
+
+   SIGNOFF PASS trc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+============================== ====================== ====================== ======================
+Figure                         eco-9 (release 1.3)    eco-14                 eco-15
+============================== ====================== ====================== ======================
+Sign-off verdict               SIGNOFF PASS           SIGNOFF FAIL (fanout)  SIGNOFF PASS
+Setup, func, slow (ns)         +0.262                 +0.101                 +0.101
+Hold, func, fast (ns)          +0.033                 +0.011                 +0.011
+Hold, worst of both modes (ns) +0.033                 +0.007 (shift, slow)   +0.007 (shift, slow)
+core_clk skew, slow (ns)       0.566                  0.544                  0.539
+Offset pins in their window    13 of 13               13 of 13               13 of 13
+Utilization, sign-off          52.49%                 52.42%                 52.42%
+Power on the workload (mW)     61.93                  61.27                  61.27
+IR drop VDD / VSS              0.40% / 0.35%          0.39% / 0.36%          0.39% / 0.36%
+============================== ====================== ====================== ======================
 
 What was not run
 ================
 
-- The database was built once. A second build from an empty folder, which would show that ``make``
-  repeats it byte for byte at 12 threads, was not made.
+- ``make signoff`` ran on the first build's folder, with the GDS made anew, and not from a clean checkout.
+- A second build from a clean checkout of ``b1be7b6`` repeated every stage byte for byte up to
+  ``antenna.odb``, and its first post-route repair then retapped way3's A_CLK pin buffer onto
+  ``clknet_3_1_0`` where the first build had chosen ``clknet_5_8_0``::
+
+     < dict_read  way3      retapped slow -0.241 fast -0.126 on clknet_5_8_0_core_clk_core_regs, sg13g2_buf_8
+     > dict_read  way3      retapped slow -0.162 fast -0.123 on clknet_3_1_0_core_clk_core_regs, sg13g2_buf_8
+
+  Its extracted setup after the repair was -0.808 ns against -0.802. The extractions it started from
+  differ only in their date line. The macro clock pin step orders its candidate nets by ``lsort -unique``
+  on their handles, which follows memory addresses. The first repair alone (``flow/eco.tcl`` with
+  ``ECO_START=antenna`` and a scratch ``FLOW_BUILD`` on the first build's ``antenna.odb``, 8 threads)
+  chose ``clknet_5_8_0`` in two runs from the first build's checkout and ``clknet_3_1_0`` in one run from
+  the clean checkout's folder. The choice thus follows the checkout's path through the memory layout, and a
+  trial's outcome must depend on the trials before it. We have not traced how. ``make`` does not rebuild
+  eco-15 exactly from another folder.

@@ -183,9 +183,9 @@ Offset sweep
 ============
 
 The sweep asks how far each group's clock can move before a path at its macros fails, at each corner, and
-so where its plan can stand. The figures below come from the final database (run eco-9,
-``build/flow/final.odb``) with its extraction as sign-off extracts it (``build/flow/eco/final.spef``). The
-full tables are generated into ``spec/offset_sweep.rst`` by ``make offset-sweep``, and the planned against
+so where its plan can stand. The figures below come from the database of release 1.3 (run eco-9) with its
+extraction as sign-off extracts it. The full tables, for the present final database, are generated into
+``spec/offset_sweep.rst`` by ``make offset-sweep``, and the planned against
 achieved table into ``spec/offset_table.rst`` and ``doc/offset_table.md`` by ``make offset-table``. Both
 targets take ``OFFSET_DATABASE`` and ``OFFSET_SPEF`` and default to ``build/flow/final.odb`` and
 ``build/flow/eco/final.spef``.

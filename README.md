@@ -9,17 +9,19 @@ flat timing is what sign-off times.
 
 ![Routed trc_chip](doc/images/routed.png)
 
-The picture is the routed design of the final database (run eco-14, route-6 with five post-route
+The picture is the routed design of the final database (run eco-15, route-6 with five post-route
 repairs): dictionary ways in the south-west around their lookup channel, trace banks and the signature
 RAM in a column under the north edge on the east side, the pad ring around the core.
 
 ## Status
 
-Main holds the RTL that mends five faults of release 1.3, laid out anew from synthesis as run eco-14.
-It is not signed off. The whole run of `make signoff` on eco-14 ended `SIGNOFF FAIL` on one check,
-electrical, where one clock buffer drives 9 pins against a limit of 8 (section Sign-off). Every other
-check passed, and our target check met every target. Release 1.3 (tag `v1.3`, commit `eaf6f74`,
-database eco-9) stays the last release, and no release run was made on eco-14.
+Main holds the RTL that mends five faults of release 1.3, laid out anew from synthesis as run eco-15.
+The whole run of `make signoff` at commit `b1be7b6` on eco-15 ended `SIGNOFF PASS`, every own check
+passed with it, and our target check met every target (section Sign-off). Nothing is open in
+`signoff/pending`. That run used the build folder of the first build rather than a clean checkout, and a
+rebuild from a clean checkout does not repeat the database (below). The design counts as signed off only
+on a run from a clean checkout, so no release is made of eco-15. Release 1.3 (tag `v1.3`, commit
+`eaf6f74`, database eco-9) stays the last release.
 
 RTL freeze is declared at commit `d296596` (one clock gate per dictionary set); an RTL change after it
 needs a reason from a report, a review or a failing test, named in its commit. The mend of commit
@@ -47,111 +49,119 @@ What changed in this round:
 Each fault has a test in the bench or the trigger check that fails on release 1.3 and passes now
 (`runs/fourth_pass.rst`, and the commit messages from `27789c8`).
 
-The final database is `build/flow/final.odb`, run eco-14. `make` builds it from synthesis with 12 flow
+The final database is `build/flow/final.odb`, run eco-15. `make` builds it from synthesis with 12 flow
 threads: route-6, then five post-route repairs in turn (`ECO_PASSES = 1 2 3 4 5`), each on the one
 before's extracted routes. The fourth takes delay cells that serve a scan input off their drivers'
-functional loads, and the fifth feeds the trigger_enable clock gate's slew buffer one tree level up; both
-steps were written for this database. The old fourth repair, the dictionary read branch of eco-9, is no
+functional loads, and the fifth feeds the trigger_enable clock gate's slew buffer from the nearest tree net
+above it with room under the fanout limit; both steps were written for this database. The old fourth repair, the dictionary read branch of eco-9, is no
 longer in the build: `flow/eco_dictionary_read_branch.tcl` keeps it as it ran at commit `eaf6f74`. The
 GDS is filled by `flow/fill.py`. The closure work is recorded in `runs/fourth_pass.rst` and, for the
 earlier passes, by class in `runs/closure.rst`; the runs are in `runs/runs.rst` and the mutation runs in
 `runs/mutants.rst`.
 
-The database was built once, from an empty build folder at commits `27789c8` to `8a7db6f` on this
-machine. The first repair's routing rounds were resumed after the flow change of `6333f73` and the later
-repairs were run one at a time with the recipe's commands, as `make` runs them. A second build from an
-empty folder, which would show that `make` repeats it byte for byte, was not made.
+The database was first built from an empty build folder at commits `27789c8` to `8a7db6f` on this
+machine. The first repair's routing rounds were resumed after the flow change of `6333f73`, and the later
+repairs were run one at a time with the recipe's commands, as `make` runs them. The fifth was run again
+at `b1be7b6` from the fourth's database, which gave eco-15.
+
+A second build from a clean checkout of `b1be7b6`, in an empty build folder on the same machine, repeated
+every stage byte for byte up to the routed and antenna-repaired database, and diverged in the first
+post-route repair. Its macro clock pin step retapped way3's A_CLK pin buffer onto `clknet_3_1_0`, where
+the first build had chosen `clknet_5_8_0`, and the repair came out at -0.808 ns of setup against -0.802.
+The step tries its candidate tree nets in the order of `lsort -unique` on their handles, which follows
+memory addresses. The first repair alone, run on the first build's database with the same scripts, chose
+`clknet_5_8_0` twice from the first build's checkout and `clknet_3_1_0` from the clean checkout's folder,
+so the choice follows the checkout's path through the memory layout. A trial's outcome must therefore
+depend on the trials before it; we have not traced how. The committed flow does not rebuild eco-15
+exactly from another folder. The fix is to order the candidates by net name and make each trial start from
+the same state, and then to build and sign off the result from a clean checkout.
 
 ### Figures of the final database
 
-Timing, power and IR figures are sign-off's (the whole run of `make signoff` at commit `82dbc0b`), the
+Timing, power and IR figures are sign-off's (the whole run of `make signoff` at commit `b1be7b6`), the
 clock and area figures our target check (`make check-targets`) on the same database.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
 | Core clock, setup at the slow corner | met at 8.695 ns | +0.101 ns (func), +1.584 ns (shift) | met |
-| Hold at the fast corner | met | +0.011 ns (func), +0.012 ns (shift) | met |
+| Hold at the fast corner | met | +0.011 ns (func), +0.045 ns (shift) | met |
 | Throughput | 100 M vectors/s without loss | `FIGURE sustained_mvps 100` | met in RTL simulation |
 | F to TOK latency | 5 core cycles | 5, asserted in `trc_core` | met in RTL simulation |
 | Utilization | 52% within 1 point | 52.42% with the antenna diodes (sign-off), 52.39% without (our target check) | met |
 | Signal layers | Metal1 to Metal5 | no signal wire above Metal5 | met |
-| core_clk insertion from the pad | 3.5 ns | 2.911 ns slow, 1.312 ns fast | met |
-| Skew, unplanned core_clk sinks | 0.6 ns | 0.544 ns slow, 0.275 ns fast | met |
+| core_clk insertion from the pad | 3.5 ns | 2.906 ns slow, 1.294 ns fast | met |
+| Skew, unplanned core_clk sinks | 0.6 ns | 0.539 ns slow, 0.257 ns fast | met |
 | Skew, probe_clk and rd_clk | 0.5 ns | probe_clk 0.259 / 0.098 ns, rd_clk 0.249 / 0.090 ns (slow / fast) | met |
 | Offsets within 150 ps of plan | dict_read -0.15, dict_write -0.10, store -0.15 ns | 13 of 13 pins, see the table below | met |
 | Hold and delay cells | under 8% of cell area | 0.82% | met |
 | Power on the workload | reported | 61.27 mW at typical | reported |
 | IR drop per rail | within 3% | VDD 0.39%, VSS 0.36% | met |
-| Bench run time | under 40 s for all runs | 13.9 s (`rtl_simulation_s` of the whole run) | met |
+| Bench run time | under 40 s for all runs | 15.2 s (`rtl_simulation_s` of the whole run) | met |
 
 Planned against achieved offsets, generated by `make offset-table` on the final database
 (`doc/offset_table.md`, ns):
 
 | Group | Plan | Slow corner | Fast corner | Verdict |
 |---|---|---|---|---|
-| dict_read (A_CLK of the ways) | -0.15 | -0.157 to -0.046 | -0.071 to -0.017 | met |
-| dict_write (B_CLK of the ways) | -0.10 | -0.156 to -0.107 | -0.071 to -0.056 | met |
-| store (A_CLK of banks and signature RAM) | -0.15 | -0.238 to -0.193 | -0.099 to -0.055 | met |
+| dict_read (A_CLK of the ways) | -0.15 | -0.155 to -0.045 | -0.070 to -0.016 | met |
+| dict_write (B_CLK of the ways) | -0.10 | -0.155 to -0.106 | -0.070 to -0.055 | met |
+| store (A_CLK of banks and signature RAM) | -0.15 | -0.237 to -0.217 | -0.098 to -0.077 | met |
 
 Our target check reads the same pins from an extraction of its own. The closest pins to the window's late
-edge are way1 and way3 A_CLK at fast, 19 and 17 ps inside it. The offset sweep (`spec/offset_sweep.rst`)
+edge are way1 and way3 A_CLK at fast, 18 and 16 ps inside it. The offset sweep (`spec/offset_sweep.rst`)
 puts every routed pin inside its timing window at both corners, the closest being the signature RAM and
 bank 3 at fast with 10 and 33 ps to their data hold edge.
 
 ### Hand-off views
 
-`make handoff` wrote the views from the final database (run eco-14, database sha256 `585c36a9...765b`)
-on this machine's build, with the working tree of commit `8a7db6f` (the sign-off configuration and
-documents changed after it, no view's input). `doc/handoff.rst` describes each view and how it is made,
+`make handoff` wrote the views from the final database (run eco-15, database sha256 `fce7f8b4...605b`)
+on this machine's build, with the working tree of commit `7ce98df` (documents changed, no view's input). `doc/handoff.rst` describes each view and how it is made,
 and `doc/signoff` holds short excerpts of the reports of the whole sign-off run. The views of release 1.3
 are those of eco-9, listed in `doc/release-notes.rst`.
 
 | View | Contents | sha256 |
 |---|---|---|
-| `trc_chip.gds` | filled, sealed layout | `8cd793c3a90926bf72eac8001730fbc7369358c7707e77b1c07778be4837538a` |
-| `trc_chip.v` | netlist for simulation, without fill, diodes and bond pads | `74d613a119c36ae445500eb3c0523b0dfe81d7dbd8935c4f900c8a8bd59528e3` |
-| `trc_chip_lvs.v` | netlist of every cell with supply pins, for LVS | `8dc29c779b13ead3cc61ee2be646e4a8873eacc49866e98a2c07103a73800210` |
+| `trc_chip.gds` | filled, sealed layout | `c8057804eb15b92afd88d8b843cad91693145fa27d751b13735733fd8320771b` |
+| `trc_chip.v` | netlist for simulation, without fill, diodes and bond pads | `93f2e70da3f523c5fa5bad6a8c8489a7021ab24f5f91e060c5bbf52052b7d3a9` |
+| `trc_chip_lvs.v` | netlist of every cell with supply pins, for LVS | `18222944552a77ac1efbffdeb951420ad8b799a5c1de3d954c3b0651a70c7147` |
 | `trc_chip_func.sdc` | constraints of mode func as signed off | `7bcf5760ec998c00260f98e2d83a4c098b5c6f2eb129131e0d4629c52ac55703` |
 | `trc_chip_shift.sdc` | constraints of mode shift as signed off | `7b25bd90eb71c5ae29f10a23e95abc812bd953fff1444c253dff2f0b740a3b4c` |
-| `trc_chip_slow.spef` | parasitics, slow corner | `e9d8a35ea0b555ab6e801936aae0559c5cbd596b65de4e998f0fbd6257467f50` |
-| `trc_chip_fast.spef` | parasitics, fast corner | `bc845d222c1f6b129b9a0f1ebbb9809269b6e7ef9dcc340e55dfbf42a1f0f49a` |
-| `trc_chip.lef` | abstract LEF | `ee1cbb31eabfa43d0a2d53069c0ae8d9c0da0ebfbec266f46ff482e56f3f74eb` |
-| `trc_chip_slow.lib` | timing model, slow corner, mode func | `2a45b33901a92d71cdfa30cce07ab451ddf52f11ffc29a58519003a4e0f6df93` |
-| `trc_chip_fast.lib` | timing model, fast corner, mode func | `08fd047d1ad1a098ad7bf2a84199c76f6594fcdf2f0a357639c004b6f60f2f2a` |
+| `trc_chip_slow.spef` | parasitics, slow corner | `494dd0f5cd6a754fd103312afd1cc65a08922b529bae0b3459d9dfd1fbecb1f1` |
+| `trc_chip_fast.spef` | parasitics, fast corner | `4e632ae4f84487ecdf6b40a4252a3e21192415012fe3237a69fd437fd5f6a0a3` |
+| `trc_chip.lef` | abstract LEF | `75936bbf5dc1b9207d1253b888262b6adf8f3fd8b46a3c10d9848cc285b6cd3c` |
+| `trc_chip_slow.lib` | timing model, slow corner, mode func | `4b6b5727455ac8af38392257f66baf4fd69103dc757c75ffc15cf1700dce04f1` |
+| `trc_chip_fast.lib` | timing model, fast corner, mode func | `beec5535bea2071851079e945a911f8beb4362fcb49058e9f7834385c5d04c1c` |
 | `trc_chip_pads.csv` | pad list: name, edge, slot, bond-pad centre | `ef8beb695fbb41c6fff2ef51ac9d36410487824896ff6efd8fd928e882d1dcff` |
 
 ### Sign-off
 
-The whole sign-off run of `make signoff` at `82dbc0b` on eco-14 (folder `build/signoff/trc_chip`)
+The whole sign-off run of `make signoff` at `b1be7b6` on eco-15 (folder `build/signoff/trc_chip`)
 ended:
 
-    SIGNOFF FAIL trc_chip (not signed off): 28 passed; failed: electrical; not applicable: frozen,
-    rebuilt, levels, faults, record
+    SIGNOFF PASS trc_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 It passed lock, design, size, structure, bench, equiv, crossings, antenna, coverage (894 of 898 lines,
-398 of 406 branches), placement, parasitics, slack, corners, grid, gatesim (24 items on the synthesized and
-the final netlist), constrained, clocks, exceptions, sdc, macros, power, routing, ir, mutants (30 of 30 in
-the general draw, 19 of 20 in control logic), rtl, drc (main rules and density, no violation), lvs (25
-items) and goals. The record was written rather than compared (`runs/signoff.csv`). Its figures line:
+398 of 406 branches), placement, parasitics, electrical, slack, corners, grid, gatesim (24 items on the
+synthesized and the final netlist), constrained, clocks, exceptions, sdc, macros, power, routing, ir,
+mutants (30 of 30 in the general draw, 19 of 20 in control logic), rtl, drc (main rules and density, no
+violation), lvs (25 items) and goals. The record was written rather than compared (`runs/signoff.csv`).
+Its figures line:
 
-    power_mw=61.269 period_ns=8.695 setup_slack_ns=0.10125 hold_slack_ns=0.007234
-    cell_area_um2=1.5597e+06 wire_length_um=5.1004e+06
-
-The one failure is a fanout of 9 on `clkbuf_2_2_0_core_clk_core_regs`, at every corner of both modes,
-against the Liberty limit of 8:
-
-    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_2_2_0_core_clk_core_regs/X 9 (at most 8)
-
-The fifth post-route repair fed the trigger_enable gate's slew buffer from that net, which already drove
-8 pins. The item stands in `signoff/pending` with this reason. The step must walk up the tree to a net
-with room (`clknet_1_1_0`, with 2 loads). A trial of that change on a copy of the fourth repair's database,
-on 4 threads, met every target of ours and passed sign-off's slack and electrical checks, the fanout
-included (`runs/fourth_pass.rst`). The committed flow does not yet carry it, since no whole sign-off run
-was made on such a database.
+    power_mw=61.271 period_ns=8.695 setup_slack_ns=0.10124 hold_slack_ns=0.007266
+    cell_area_um2=1.5598e+06 wire_length_um=5.1003e+06
 
 The timing figures of the run: setup +0.101 ns (func, slow), +1.584 ns (shift, slow); hold +0.011 ns
-(func, fast), +0.012 ns (shift, fast) and +0.007 ns (shift, slow); worst clock pin slew 105 ps at
-typical; `rtl_simulation_s` 13.9 s.
+(func, fast), +0.045 ns (shift, fast) and +0.007 ns (shift, slow); worst clock pin slew 105 ps at
+typical; `rtl_simulation_s` 15.2 s.
+
+The run before it, at `82dbc0b` on eco-14, had failed electrical on a fanout of 9 on
+`clkbuf_2_2_0_core_clk_core_regs` against the Liberty limit of 8. The fifth post-route repair had fed
+the trigger_enable gate's slew buffer from that net, which already drove 8 pins. The repair now walks up
+the tree to the first net with room, `clknet_1_1_0` (`runs/fourth_pass.rst`).
+
+The release run (`signoff run --release`, folder `build/signoff/release`) on the same build, with the
+record committed at `7ce98df`, ended `SIGNOFF PASS trc_chip: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`. Since the build was not a clean checkout's, no release was tagged from it.
 
 The configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of
 over 10,000 cells does; the main rules and density stay.
@@ -165,9 +175,11 @@ fault target failed its check as it must.
 
 Known weaknesses:
 
-- Hold margins are small: +0.011 ns (func, fast), +0.012 ns (shift, fast) and +0.007 ns (shift, slow, a
+- Hold margins are small: +0.011 ns (func, fast), +0.045 ns (shift, fast) and +0.007 ns (shift, slow, a
   scan input), and the signature RAM's A_CLK lies 10 ps from its data hold edge at fast in the offset
   sweep.
+- `make` does not rebuild eco-15 exactly: the first post-route repair's macro clock pin step depends on
+  the memory order of its candidate nets (section Status).
 - The fourth and fifth post-route repairs were written for this database: the fifth looks for the slew
   buffer in front of the trigger_enable clock gate by name. A new layout needs its own reading of these
   steps.

@@ -4,19 +4,19 @@ Planned against achieved offsets (ns), from `build/flow/final.odb` with `build/f
 
 | Group | Pin | Plan | Slow | Fast | 150 ps window | Verdict |
 |---|---|---|---|---|---|---|
-| dict_read | all | -0.15 | -0.157 to -0.046 | -0.071 to -0.017 | -0.30 to +0.00 | met |
-| dict_write | all | -0.10 | -0.156 to -0.107 | -0.071 to -0.056 | -0.25 to +0.05 | met |
-| store | all | -0.15 | -0.238 to -0.193 | -0.099 to -0.055 | -0.30 to +0.00 | met |
-| dict_read | way0 A_CLK | -0.15 | -0.157 | -0.071 | -0.30 to +0.00 | met |
-| dict_read | way1 A_CLK | -0.15 | -0.050 | -0.019 | -0.30 to +0.00 | met |
-| dict_read | way2 A_CLK | -0.15 | -0.155 | -0.071 | -0.30 to +0.00 | met |
-| dict_read | way3 A_CLK | -0.15 | -0.046 | -0.017 | -0.30 to +0.00 | met |
-| dict_write | way0 B_CLK | -0.10 | -0.156 | -0.071 | -0.25 to +0.05 | met |
-| dict_write | way1 B_CLK | -0.10 | -0.108 | -0.057 | -0.25 to +0.05 | met |
-| dict_write | way2 B_CLK | -0.10 | -0.155 | -0.070 | -0.25 to +0.05 | met |
-| dict_write | way3 B_CLK | -0.10 | -0.107 | -0.056 | -0.25 to +0.05 | met |
-| store | bank0 A_CLK | -0.15 | -0.193 | -0.055 | -0.30 to +0.00 | met |
-| store | bank1 A_CLK | -0.15 | -0.223 | -0.083 | -0.30 to +0.00 | met |
-| store | bank2 A_CLK | -0.15 | -0.222 | -0.082 | -0.30 to +0.00 | met |
-| store | bank3 A_CLK | -0.15 | -0.230 | -0.096 | -0.30 to +0.00 | met |
-| store | signature A_CLK | -0.15 | -0.238 | -0.099 | -0.30 to +0.00 | met |
+| dict_read | all | -0.15 | -0.155 to -0.045 | -0.070 to -0.016 | -0.30 to +0.00 | met |
+| dict_write | all | -0.10 | -0.155 to -0.106 | -0.070 to -0.055 | -0.25 to +0.05 | met |
+| store | all | -0.15 | -0.237 to -0.217 | -0.098 to -0.077 | -0.30 to +0.00 | met |
+| dict_read | way0 A_CLK | -0.15 | -0.155 | -0.070 | -0.30 to +0.00 | met |
+| dict_read | way1 A_CLK | -0.15 | -0.049 | -0.018 | -0.30 to +0.00 | met |
+| dict_read | way2 A_CLK | -0.15 | -0.154 | -0.069 | -0.30 to +0.00 | met |
+| dict_read | way3 A_CLK | -0.15 | -0.045 | -0.016 | -0.30 to +0.00 | met |
+| dict_write | way0 B_CLK | -0.10 | -0.155 | -0.070 | -0.25 to +0.05 | met |
+| dict_write | way1 B_CLK | -0.10 | -0.107 | -0.056 | -0.25 to +0.05 | met |
+| dict_write | way2 B_CLK | -0.10 | -0.154 | -0.069 | -0.25 to +0.05 | met |
+| dict_write | way3 B_CLK | -0.10 | -0.106 | -0.055 | -0.25 to +0.05 | met |
+| store | bank0 A_CLK | -0.15 | -0.217 | -0.077 | -0.30 to +0.00 | met |
+| store | bank1 A_CLK | -0.15 | -0.227 | -0.089 | -0.30 to +0.00 | met |
+| store | bank2 A_CLK | -0.15 | -0.226 | -0.088 | -0.30 to +0.00 | met |
+| store | bank3 A_CLK | -0.15 | -0.228 | -0.095 | -0.30 to +0.00 | met |
+| store | signature A_CLK | -0.15 | -0.237 | -0.098 | -0.30 to +0.00 | met |
