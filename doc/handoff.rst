@@ -316,7 +316,8 @@ and every fault target failed its check as it must. The pending list is empty. `
 short excerpts of the whole run's reports that ``reports/`` carries in full.
 
 The release run on the same build (``signoff run --release``) ended ``SIGNOFF PASS trc_chip: 30 passed;
-not applicable: frozen, rebuilt, levels, faults``. The run used the build folder of the first build. A rebuild from a clean checkout of the same commit
+not applicable: frozen, rebuilt, levels, faults``. The run used the build folder of the first build. A ``make signoff`` from a clean checkout of the same
+commit also ended ``SIGNOFF PASS``, on a different database (eco-16, README, Status). A rebuild from a clean checkout of the same commit
 diverged in the first post-route repair and gives a different database (README, Status), so eco-15 is
 not released. Release 1.3, on run eco-9, is the last release.
 

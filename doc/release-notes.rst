@@ -8,8 +8,10 @@ After release 1.3
 Main after release 1.3 is not a release. Its RTL mends five faults of release 1.3, and its database,
 run eco-15, was laid out anew from synthesis. ``make signoff`` at ``b1be7b6`` ended ``SIGNOFF PASS trc_chip:
 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, with every own check passing and every
-target of our own met. It ran on the build folder of the first build, and a rebuild from a clean checkout
-diverges in the first post-route repair (README, Status), so eco-15 is not released. The hand-off views in
+target of our own met. It ran on the build folder of the first build. A ``make signoff`` from a clean
+checkout also passed, with every own check, but its first post-route repair diverged and it signed off a
+different database, eco-16 (README, Status). With no database repeated from a clean checkout, neither is
+released. The hand-off views in
 the README were written from eco-15 for review.
 
 What changed since 1.3:

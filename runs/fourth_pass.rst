@@ -197,3 +197,8 @@ What was not run
   the clean checkout's folder. The choice thus follows the checkout's path through the memory layout, and a
   trial's outcome must depend on the trials before it. We have not traced how. ``make`` does not rebuild
   eco-15 exactly from another folder.
+- The clean checkout then ran ``make signoff`` through to the end (eco-16). It ended ``SIGNOFF PASS
+  trc_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`` with every own check
+  passing; lock had no locked limits beside that folder, and passed 2 of 2 when run alone with them.
+  eco-16 read +0.069 ns of setup, +0.007 ns of hold and 0.588 ns of core_clk skew at slow. No hand-off
+  views, offset tables or release run were made of it.

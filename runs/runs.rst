@@ -62,6 +62,7 @@ eco-12     post-route     +0.078    0         -0.012    -        0     -        
 eco-13     post-route     +0.101    0         +0.027    -        0     -           -        fourth_pass.rst
 eco-14     post-route     +0.101    0         +0.007    -        0     1,557,829   -        fourth_pass.rst
 eco-15     post-route     +0.101    0         +0.007    -        0     1,557,846   -        fourth_pass.rst
+eco-16     post-route     +0.069    0         +0.007    -        0     -           -        fourth_pass.rst
 ========== ============== ========= ========= ========= ======== ===== =========== ======== ===========
 
 Runs up to groute-2 used N_TRIG = 8; synth-2 and later runs use N_TRIG = 4, the committed value, and
@@ -95,7 +96,8 @@ synth-4 to eco-15 are the fourth pass, the mended RTL of commit ``27789c8`` from
 (the frozen RTL gave 59,456 so counted). Slack of route-6 to eco-13 is the flow's own extraction, read at
 the start of the next repair. eco-14 is the fifth repair as first written, and its slack is sign-off's.
 eco-15 is the fifth repair run again from eco-13 with the walk up the tree (commit ``b1be7b6``), the final
-database, and its slack is sign-off's too. The area of both is our target check's, without the antenna
+database, and its slack is sign-off's too. eco-16 is the whole flow from a clean checkout of ``b1be7b6``
+in another folder, whose first repair diverged from eco-10, and its slack is that of its own sign-off run. The area of both is our target check's, without the antenna
 diodes.
 
 The stitch-1 slack is a scan input crossing that the SDC then bounded. stitch-2 is the final script and

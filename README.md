@@ -18,9 +18,11 @@ RAM in a column under the north edge on the east side, the pad ring around the c
 Main holds the RTL that mends five faults of release 1.3, laid out anew from synthesis as run eco-15.
 The whole run of `make signoff` at commit `b1be7b6` on eco-15 ended `SIGNOFF PASS`, every own check
 passed with it, and our target check met every target (section Sign-off). Nothing is open in
-`signoff/pending`. That run used the build folder of the first build rather than a clean checkout, and a
-rebuild from a clean checkout does not repeat the database (below). The design counts as signed off only
-on a run from a clean checkout, so no release is made of eco-15. Release 1.3 (tag `v1.3`, commit
+`signoff/pending`. That run used the build folder of the first build rather than a clean checkout. A
+second `make signoff` from a clean checkout of the same commit, in an empty build folder, also ended
+`SIGNOFF PASS` with every own check passing, but on a different database (eco-16), because the flow does
+not repeat the first post-route repair from another folder (below). Since the hand-off views are those of
+eco-15 and no database is yet repeated from a clean checkout, no release is made. Release 1.3 (tag `v1.3`, commit
 `eaf6f74`, database eco-9) stays the last release.
 
 RTL freeze is declared at commit `d296596` (one clock gate per dictionary set); an RTL change after it
@@ -75,6 +77,28 @@ so the choice follows the checkout's path through the memory layout. A trial's o
 depend on the trials before it; we have not traced how. The committed flow does not rebuild eco-15
 exactly from another folder. The fix is to order the candidates by net name and make each trial start from
 the same state, and then to build and sign off the result from a clean checkout.
+
+That clean checkout went on through `make signoff` at `b1be7b6` (run eco-16, database sha256
+`aad1e3d1...`). Its sign-off ended `SIGNOFF PASS trc_chip: 28 passed; not applicable: lock, frozen,
+rebuilt, levels, faults, record`, where lock had no locked limits beside that folder to compare with, and
+`signoff run --only lock` with them in place then passed 2 of 2. Every own check passed in the same run,
+and every fault target failed its check as it must. Its figures beside eco-15's:
+
+| Figure | eco-15 (first build) | eco-16 (clean checkout) |
+|---|---|---|
+| Setup, func, slow | +0.101 ns | +0.069 ns |
+| Hold, func, fast | +0.011 ns | +0.031 ns |
+| Hold, worst of both modes | +0.007 ns (shift, slow) | +0.007 ns (shift, slow) |
+| core_clk skew, slow (target check) | 0.539 ns | 0.588 ns |
+| core_clk insertion, slow | 2.906 ns | 2.956 ns |
+| Utilization, sign-off | 52.42% | 52.42% |
+| Power on the workload | 61.27 mW | 61.27 mW |
+| IR drop VDD / VSS | 0.39% / 0.36% | 0.39% / 0.36% |
+| Mutants, general / control | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 |
+
+eco-16 passes with less margin on setup and on core_clk skew (12 ps under the 0.6 ns target). Its fifth
+repair found no slew buffer in front of the trigger_enable clock gate, so the late clock gate step did
+nothing there.
 
 ### Figures of the final database
 
@@ -161,7 +185,7 @@ the tree to the first net with room, `clknet_1_1_0` (`runs/fourth_pass.rst`).
 
 The release run (`signoff run --release`, folder `build/signoff/release`) on the same build, with the
 record committed at `7ce98df`, ended `SIGNOFF PASS trc_chip: 30 passed; not applicable: frozen, rebuilt,
-levels, faults`. Since the build was not a clean checkout's, no release was tagged from it.
+levels, faults`. No release was tagged from it, for the reasons in section Status.
 
 The configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of
 over 10,000 cells does; the main rules and density stay.
