@@ -358,16 +358,17 @@ Known weaknesses
 - The timing models are written in mode ``func`` only. A user of ``shift`` times with the netlist, the
   SPEF and ``trc_chip_shift.sdc``.
 - The macro clock branches spread across their pins once routed, far more than the tree stage estimated.
-  The post-route repairs set them again on the routed wires, and the final database took five repairs.
+  The post-route repairs set them again on the routed wires, and the final database took six repairs.
   The first sets the macro clock pins on the extracted routes and repairs timing, and the later ones set
   the late macro pins by their pin buffer's size or tap net and share tie cells. The fourth takes the
-  delay cells that serve a scan input off their driver's functional loads. The fifth feeds the slew buffer
-  of the trigger_enable clock gate from the nearest tree net above it with room under the fanout limit
-  (``clknet_1_1_0``), because on ``clknet_3_4_0``, which carries the bypassed bank1 and bank2 A_CLK, it
-  made the trigger_enable registers 3.098 ns late at the slow corner. The fourth and fifth steps are written for this database.
+  delay cells that serve a scan input off their driver's functional loads, and the fifth feeds the
+  trigger_enable clock gate's slew buffer from the nearest tree net above it. Both were written for an
+  earlier database. On this one the fourth moved the functional loads of five delay cells, and the fifth
+  found no slew buffer and changed nothing. The sixth, in mode shift, gives a scan input short of hold a
+  delay cell at its pin.
 - The post-route repair routes in rounds that end clean, but each round routes every net on a macro pin
   again (DRT-1010).
-- core_clk skew at the slow corner is 0.539 ns against 0.6.
+- core_clk skew at the slow corner is 0.559 ns against 0.6.
 - The cell count is 54% above the first estimate (specification, Size).
 - In one of four trial runs on the second pass's database, the fast session stopped after
   ``write_timing_model`` had written a complete file, with ``invalid command name "f/trc_chip_fast.lib"``.
